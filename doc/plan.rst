@@ -1,0 +1,295 @@
+Hawea-RSP design plan
+=====================
+
+Hawea-RSP is the dual-polarization moment processor of a weather radar
+receiver. It turns the pulse series of one range gate into reflectivity,
+velocity, spectrum width, ZDR, rhoHV and PhiDP. The block is laid out
+flat on sky130hd at 75 MHz with ten SRAM macros. The same RTL is
+synthesized for IHP SG13G2 as the reference netlist, and the two
+netlists must give identical port traces. What you see at the ports and
+registers is in the interface specification. This plan covers how the
+block is built: pipeline, memories, clocks, resets, floorplan, power and
+the budgets behind them.
+
+Levels and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kit
+     - Built
+     - Sign-off configuration
+   * - ``hawea_rsp``
+     - sky130hd
+     - flat block, RTL to GDS, ten SRAMs
+     - ``signoff/hawea_rsp.toml``
+   * - ``hawea_rsp_ihp``
+     - ihp-sg13g2
+     - synthesized reference netlist, not placed
+     - ``signoff/hawea_rsp_ihp.toml``
+
+Both levels have the top module ``hawea_rsp``. There is no hardened
+partition, because a partition boundary would cut the bank read paths.
+The modes are ``func`` and ``shift``, and the clocks are named after
+their ports, ``clk_core`` and ``clk_cfg``.
+
+Data flow
+---------
+
+A gate enters through ``rsp_ingest``, which writes each sample into the
+slot that it owns in ``rsp_ring``. The ring is eight 512 x 32 banks. Slot
+s keeps its H samples in bank s mod 4 and its V samples in bank
+4 + s mod 4, at word (s div 4) * N + n for pulse n. Ingest writes through
+each bank's write port and the engine reads through its read port, so
+the two never meet on a port. A slot belongs to ingest until its last
+sample and then to the engine until the gate's final pass ends.
+
+The engine makes one projection sweep per gate, which accumulates all
+four coefficients of both polarizations at once, and then one residual
+sweep per pass. ``rsp_filter`` holds the basis table, the coefficient
+registers and 16 multipliers that serve both sweeps. ``rsp_accum`` forms
+the eight 40-bit sums from each pass's residuals with 16 more
+multipliers. ``rsp_order`` reads the seed order from the clutter map,
+computes the four coefficient energies with one multiplier during the
+first pass, and decides after each pass whether another is needed. When
+the gate is done, ``rsp_moments`` copies the sums into its input register
+and works on them while the engine starts the next gate. ``rsp_output``
+holds the finished record in a two-entry skid buffer.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``rsp_ingest``
+     - accepts samples, numbers gates and rays, drops malformed gates
+   * - ``rsp_ring``
+     - eight bank wrappers, a read register at each bank, H and V read
+       multiplexers, slot ownership
+   * - ``rsp_filter``
+     - basis table, projection and residual sweeps, pass sequencer
+   * - ``rsp_accum``
+     - lag-zero and lag-one sums of both residuals and the cross sum
+   * - ``rsp_order``
+     - clutter map, coefficient energies, the order rule
+   * - ``rsp_moments``
+     - shared log, CORDIC, square root and exponent unit, the six
+       moment formulas
+   * - ``rsp_output``
+     - two-entry skid buffer for records
+   * - ``rsp_regs``
+     - core registers, table and map access
+   * - ``rsp_cfg``
+     - ``clk_cfg`` side of the register port and its crossing
+
+The internal interfaces between the units are listed in the unit notes
+(the document titled Units and internal interfaces).
+
+Cycle budget
+~~~~~~~~~~~~
+
+A projection sweep takes N cycles of reads plus the pipeline from the
+ring to the coefficient registers. A pass takes N cycles plus the
+pipeline from the ring through the residual to the sums, plus the order
+decision. With four passes a gate needs about 5N + 62 cycles, which is
+222 for N = 32 against the specification's 300. The sustained workload
+measures the real figure, with every gate forced through four passes,
+and the specification bounds it by 5N + 80. ``rsp_moments`` needs under
+150 cycles per gate and ingest 2N, so neither limits the rate.
+
+Arithmetic and the paths that set the clock
+-------------------------------------------
+
+At the slow corner a full adder or a 4-input multiplexer takes about
+1.2 ns. After 0.4 ns of uncertainty, 5% derates and the scan
+multiplexer at each flop (about 0.18 ns), about 11.9 ns of the 13.33 ns
+period remain for logic, or some nine such levels.
+
+* Every multiplier has registered inputs, one internal pipeline stage
+  (partial products and reduction) and a registered output (the final
+  carry-propagate add).
+* Each accumulator adds a registered product in one cycle through a
+  40-bit parallel-prefix adder and its clear multiplexer. A ripple adder
+  of that width takes about 16 ns at the slow corner.
+* The lag-one product multiplies the current residual by a register
+  holding the previous one. That register is cleared at every pass
+  start, so ``R1`` sums N - 1 products of the pass's own residuals.
+* Residuals are rounded and saturated to 16 bits, so 128 products of
+  two residuals fit in 40 bits without overflow.
+
+Each bank's read data comes after the falling edge on sky130, so it has
+half a cycle, 6.67 ns less the macro's 0.4 to 0.5 ns access, to reach
+the read register that sits at the bank's read pins in the channel. The
+H and V multiplexers take the next full cycle, which covers the distance
+to the spine. The basis table has the same structure on both ports.
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Words x bits
+     - sky130 macro
+     - IHP macro
+     - Use
+   * - 8 sample banks
+     - 512 x 32
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - written by ingest, read by the engine
+   * - basis table
+     - 256 x 32
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - two engine reads, one port also used by the register port
+   * - clutter map
+     - 1024 x 8
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - ``RM_IHPSG13_1P_1024x8_c2_bm_bist``
+     - one read-write port
+
+Each wrapper samples address and controls on the rising edge and has
+read data ready before the next rising edge, with no register of its
+own. The IHP macros give data after the rising edge and the sky130
+macros after the falling edge, so the RTL sees the same latency in both
+kits. A bank's read register loads only in the cycle after a read of
+that bank, because the sky130 macro drives unknown data after a cycle
+without one. The IHP wrappers tie ``A_DLY`` and ``B_DLY`` to 1.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp``, ``sg13g2_slgcp_1``), two-flop
+synchronizers and reset synchronizers also sit behind wrappers. Every
+kit cell is named in ``rtl/sky130/`` or ``rtl/ihp/``, and the rest of the
+RTL is shared.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` runs at 13.333 ns and clocks all ten SRAMs. ``clk_cfg`` runs
+at 40 ns and is asynchronous to it. The register port crosses into
+``clk_core`` through a four-phase request and acknowledge handshake with
+two-flop synchronizers. The address, write data and read data cross in
+holding registers that stay stable while the request or the acknowledge
+is up.
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a reset synchronizer in its own domain. The
+``clk_cfg`` side is reset by either pin, so that ``cfg_ack`` drops the
+moment the core enters reset. The core side of the handshake is cleared
+asynchronously only by the core reset. ``rst_cfg_n`` reaches it as a
+synchronous clear through its own synchronizer into ``clk_core``,
+because an asynchronous clear from the other domain could fall inside
+the setup window of core flops that are being written. An access that
+the core has started always completes, so a request pending at a
+``rst_cfg_n`` is performed completely or not at all.
+
+Full scan uses eight chains, balanced within one flop, stitched by
+location after global placement. In ``shift`` both clock ports are
+driven from one 40 ns tester clock and timed together. A chain that
+passes from ``clk_cfg`` flops to ``clk_core`` flops does so once,
+through a lockup latch. ``test_mode`` opens every clock gate through its
+test enable and takes both resets from the pins. SRAMs are not scanned.
+Each ``scan_out`` is the AND of ``test_mode`` and the flop that ends its
+chain, written in the RTL, so both netlists drive 0 in ``func``. The
+chains end at bits 7:0 of the ``RANGE_STEP`` register. The IHP netlist
+has no chains.
+
+Floorplan
+---------
+
+The banks stand in two columns of four with the logic spine between
+them. H banks 0 to 3 form the west column and V banks 4 to 7 the east
+column, rows numbered from the south. Rows 1 and 3 are R0 in the west
+column and rows 2 and 4 MX. The east column uses the mirror images (MY
+and R180), so that every bank's read pins face the spine. The read
+ports of rows 1 and 2 share channel A and those of rows 3 and 4 share
+channel C. The write pins at the macros' bottom edges face the south
+channel, channel B and the north channel. No signal crosses a macro,
+because the SRAMs block met1 to met4.
+
+Each bank's write clock, enables and seven address bits are on the
+macro side that faces the outer gap, so each column has one shared write
+address and data bus in its outer gap with a chip select for each bank.
+The read registers sit in channels A and C at the read pins, and the
+rest of each channel and gap is kept free of cells by a placement
+blockage.
+
+The spine holds, from the north edge down, ingest and the record
+output, the engine, the basis table and the clutter map. The clutter
+map sits at the south end below channel A. The basis table sits level
+with row 3 between channels B and C, with the filter around it. Both
+leave corridors of at least 110 um on each side for the read data of
+channels A and C. The west-edge pins take the northern 200 um of that
+edge and enter through the north channel, which is 100 um tall.
+
+.. list-table:: Planned sizes (um)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - width: west gap, H column, spine, V column, east gap
+     - 40 + 683 + 740 + 683 + 40 = 2,186
+   * - height: south channel, four rows, channels A, B and C, north
+       channel
+     - 30 + 1,666 + 60 + 40 + 60 + 100 = 1,956
+   * - die
+     - about 4.28 mm2 at 1.12:1
+   * - macros
+     - 2.670 mm2
+
+Utilization is the standard-cell area of the scan-replaced netlist,
+without taps or fill, divided by the placeable core area, which is the
+core less the macros, their halos and the blockages over channels and
+gaps. The starting utilization is 46%, and the spine is sized to that
+figure from the first synthesis. The outline is fixed at RTL freeze and
+stays within 1.5:1.
+
+Pins
+~~~~
+
+The north edge carries both data buses in the data mover's order, from
+west to east: ``in_valid``, ``in_ready``, ``in_gate``, ``in_last``,
+``in_data[0]`` to ``in_data[31]``, ``out_valid``, ``out_ready``,
+``out_data[0]`` to ``out_data[127]``. The west edge carries, from north
+to south within its northern 200 um, ``clk_core``, ``rst_core_n``,
+``clk_cfg``, ``rst_cfg_n``, the register port, ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out``. Signals use met1 to met4.
+
+Power grid and IR drop
+----------------------
+
+Standard cells use met1 rails, joined to met4 straps and met5 straps.
+Met5 crosses the SRAMs and connects to their met4 supply rings in a
+macro grid. The block's ``VDD`` and ``VSS`` pins are its met5 straps.
+IR drop is judged with the grid fed at the straps' ends on the east and
+west edges, as a ring around the block would feed it. The static drop
+must stay under 3% of 1.8 V (54 mV) on each rail, with 4 mW counted for
+each SRAM.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk_core``
+     - 13.333 ns, setup uncertainty 0.4 ns, hold 0.05 ns
+   * - ``clk_cfg``
+     - 40 ns, asynchronous to ``clk_core``
+   * - scan shift
+     - 40 ns on both clock ports
+   * - data mover ports
+     - 5.3 ns input and output delay
+   * - register port and scan ports
+     - 18 ns input and output delay
+   * - corners
+     - setup at ss 1.60 V 100 C, hold also at ff 1.95 V -40 C,
+       5% derates, 10% on the SRAMs, which have only a typical view
+
+The IHP reference netlist must have no setup violation at 75 MHz at the
+slow corner (1.08 V, 125 C) under the same budgets.
