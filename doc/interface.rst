@@ -173,7 +173,7 @@ high and ``out_ready`` is low.
      - gate number in its ray
    * - 108:106
      - ``ORDER``
-     - number of basis vectors removed in the final pass, 0 to 4
+     - number of basis vectors removed in the final pass, 0 to 3
    * - 110:109
      - ``REFINE``
      - passes after the first, 0 to 3
@@ -345,15 +345,16 @@ through a reset, but the block makes no use of them until you clear
 Basis table and clutter map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Word 2n of the basis table holds basis value b0[n] in bits 15:0 and
-b1[n] in bits 31:16, and word 2n+1 holds b2[n] and b3[n], for pulse n.
-Each value is a signed fraction with 15 fraction bits. For the filter to
-be a projection, the vectors b0 to b3 must be orthonormal over the N
-pulses. The model's function ``basis_table`` gives polynomial vectors of
-order 0 to 3.
+The filter uses three basis vectors. Word 2n of the basis table holds
+basis value b0[n] in bits 15:0 and b1[n] in bits 31:16, and word 2n+1
+holds b2[n] in bits 15:0, for pulse n. Bits 31:16 of the odd words are
+stored but not used. Each value is a signed fraction with 15 fraction
+bits. For the filter to be a projection, the vectors b0 to b2 must be
+orthonormal over the N pulses. The model's function ``basis_table``
+gives polynomial vectors of order 0 to 2.
 
 Clutter map entry g belongs to gate g. Bits 2:0 give the seed order
-(values above 4 count as 4), and bit 3 holds the order: with it set,
+(values above 3 count as 3), and bit 3 holds the order: with it set,
 every pass of the gate keeps the seed order. Bits 7:4 are stored but not
 used.
 
@@ -368,12 +369,12 @@ Filter
 ~~~~~~
 
 For polarization p (H or V) and pulse n, x_p[n] is the complex sample.
-The coefficient of basis vector k (k = 0 to 3), computed separately for
+The coefficient of basis vector k (k = 0 to 2), computed separately for
 the real and imaginary parts, is
 
     c_k,p = sat(round(sum_n b_k[n] * x_p[n] / 2^15), 20)
 
-A pass of order q (0 to 4) forms the residual
+A pass of order q (0 to 3) forms the residual
 
     r_p[n] = sat(x_p[n] - round(sum_{k<q} c_k,p * b_k[n] / 2^15), 16)
 
@@ -397,7 +398,7 @@ Order selection
 The clutter energy of basis vector k is
 E_k = abs(c_k,H) squared + abs(c_k,V) squared. After a pass with
 S = ``R0_H`` + ``R0_V``, the order rule gives the number of leading
-vectors k = 0, 1, 2, 3 (stopping at the first that fails) for which
+vectors k = 0, 1, 2 (stopping at the first that fails) for which
 
     E_k * 2^16 > S * 2^T_k
 
@@ -513,9 +514,11 @@ both clocks running.
    * - both
      - the union of the two
 
-The register port accepts a request from the first ``clk_cfg`` rising
-edge after ``rst_cfg_n`` and ``rst_core_n`` are both high. A request
-raised earlier waits and is performed once. The streams stay idle after
+After both resets are high, the register port takes a request once its
+reset synchronizer has released, at the third ``clk_cfg`` rising edge.
+A request raised earlier, even in the first cycle after the release,
+waits and is performed once, and its ``cfg_ack`` still rises within the
+10-cycle bound. The streams stay idle after
 a core reset until ``DRAIN`` is cleared.
 
 Test mode

@@ -46,14 +46,21 @@ each bank's write port and the engine reads through its read port, so
 the two never meet on a port. A slot belongs to ingest until its last
 sample and then to the engine until the gate's final pass ends.
 
-The engine makes one projection sweep per gate, which accumulates all
-four coefficients of both polarizations at once, and then one residual
-sweep per pass. ``rsp_filter`` holds the basis table, the coefficient
-registers and 16 multipliers that serve both sweeps. ``rsp_accum`` forms
-the eight 40-bit sums from each pass's residuals with 16 more
-multipliers. ``rsp_order`` reads the seed order from the clutter map,
-computes the four coefficient energies with one multiplier during the
-first pass, and decides after each pass whether another is needed. When
+The engine makes one projection sweep per gate, which accumulates the
+coefficients of all ``NUM_BASIS`` basis vectors of both polarizations at
+once, and then one residual sweep per pass. ``rsp_filter`` holds the
+basis table, the coefficient registers and 4 x ``NUM_BASIS`` multipliers
+that serve both sweeps. ``rsp_accum`` forms the eight 40-bit sums from
+each pass's residuals with 12 multipliers and 4 squarers.
+``rsp_order`` reads the seed order from the clutter map, computes the
+coefficient energies with one multiplier during the first pass, and
+decides after each pass whether another is needed.
+
+``NUM_BASIS`` is 3. The first synthesis with four basis vectors ran far
+above the planned 38,000 cells (the run record of the first synthesis
+gives the counts), and three vectors remove a quarter of the filter's
+multipliers and coefficient registers without changing the cycle count.
+Polynomial clutter filters of order 0 to 2 remain. When
 the gate is done, ``rsp_moments`` copies the sums into its input register
 and works on them while the engine starts the next gate. ``rsp_output``
 holds the finished record in a two-entry skid buffer.

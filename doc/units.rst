@@ -72,9 +72,10 @@ a dropped gate. ``drained`` is the status input.
 Table and map accesses from the register port reach the memories only
 while ``drained`` is high. ``rsp_regs`` then drives ``table_en`` (or
 ``map_en``) for one cycle with ``table_we``, ``table_addr`` and
-``table_wdata``. Read data (``table_rdata``, ``map_rdata``) is valid
-two cycles after the ``table_en`` or ``map_en`` pulse and stays valid
-until the next access. ``rsp_filter`` and ``rsp_order`` give the
+``table_wdata``. Read data (``table_rdata``, ``map_rdata``) comes from
+the read register at the macro pins, which loads at the second rising
+edge after the ``table_en`` or ``map_en`` cycle, and stays valid until
+the next access of that port. ``rsp_filter`` and ``rsp_order`` give the
 register port their memory port whenever they are idle, which they
 always are while ``drained`` is high.
 
@@ -97,10 +98,12 @@ while no gate is open in ingest.
 
 ``gate_ready`` is high while the slot at the read pointer is committed,
 with its ``head_gate`` and ``head_last``. The engine reads pulse
-``rd_pulse`` of that slot with ``rd_en``. ``rd_h`` and ``rd_v`` hold
-the H and V samples (I in bits 31:16, Q in bits 15:0) two cycles after
-the ``rd_en`` cycle: the bank's read register loads at the first edge
-and the H and V multiplexer registers at the second. ``gate_release``
+``rd_pulse`` of that slot with ``rd_en``. The macro takes the address
+at the rising edge that ends the ``rd_en`` cycle, the bank's read
+register loads at the next edge and the H and V multiplexer registers
+at the edge after that. ``rd_h`` and ``rd_v`` (I in bits 31:16, Q in
+bits 15:0) are therefore valid in the third cycle after the ``rd_en``
+cycle. ``gate_release``
 frees the slot at the read pointer and moves it on. ``empty`` is high
 while no slot is committed or owned by the engine.
 

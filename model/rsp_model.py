@@ -2,7 +2,7 @@
 
 import math
 
-NUM_BASIS = 4
+NUM_BASIS = 3
 DWELLS = {0: 32, 1: 64, 2: 128}
 
 LOG_TABLE = [round(1024 * math.log2(1 + i / 64)) for i in range(65)]
@@ -345,7 +345,7 @@ def basis_table(pulses, scale=32767):
         vectors.append([a / norm for a in v])
     table = [0] * 256
     for n in range(pulses):
-        values = [round(vectors[k][n] * scale) & MASK16 for k in range(NUM_BASIS)]
-        table[2 * n] = values[0] | (values[1] << 16)
-        table[2 * n + 1] = values[2] | (values[3] << 16)
+        for k in range(NUM_BASIS):
+            value = round(vectors[k][n] * scale) & MASK16
+            table[2 * n + (k >> 1)] |= value << (16 * (k & 1))
     return table

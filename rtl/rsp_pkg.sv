@@ -2,7 +2,7 @@
 package rsp_pkg;
 
   // sizing
-  localparam int NUM_BASIS = 4;
+  localparam int NUM_BASIS = 3;
 
   // widths
   localparam int SAMPLE_W = 16;

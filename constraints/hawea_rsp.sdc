@@ -1,0 +1,150 @@
+# Hawea-RSP constraints
+
+# mode and kit
+# Sign-off sets SDC_MODE to func or shift. The flow leaves it unset, times the
+# functional clocks with test_mode and scan_en free, and so repairs the scan
+# paths too.
+set mode flow
+if {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "SDC_MODE is $mode, and must be func or shift"
+}
+
+if {[llength [get_lib_cells -quiet */sg13g2_buf_2]]} {
+  set kit ihp
+  set port_driver sg13g2_buf_2
+} else {
+  set kit sky130
+  set port_driver sky130_fd_sc_hd__buf_2
+}
+
+# clk_core period
+# CORE_PERIOD_NS shortens it only for the IHP setup check's trial, which must fail.
+set core_period 13.3333
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
+
+# clocks
+if {$mode eq "shift"} {
+  # One 40 ns tester clock drives both clock ports while shifting, so the
+  # two clocks share one waveform and are timed together.
+  create_clock -name clk_core -period 40.0 [get_ports clk_core]
+  create_clock -name clk_cfg -period 40.0 [get_ports clk_cfg]
+} else {
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
+  create_clock -name clk_cfg -period 40.0 [get_ports clk_cfg]
+}
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# test inputs
+if {$mode eq "func"} {
+  # Functional operation ties test_mode and scan_en low.
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "shift"} {
+  # Shifting holds test_mode and scan_en high.
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
+
+# interfaces
+set mover_inputs [get_ports {in_valid in_gate in_last in_data[*] out_ready}]
+set mover_outputs [get_ports {in_ready out_valid out_data[*]}]
+set register_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# port drivers and loads
+set_driving_cell -lib_cell $port_driver [all_inputs]
+set_load 0.020 [all_outputs]
+
+# slew limit
+if {$kit eq "sky130"} {
+  # The SRAMs' address and mask inputs are held to this limit in place of
+  # their own 0.04 ns, which no cell meets at the slow corner. It equals the
+  # cells' own limit.
+  set_max_transition 1.5 [current_design]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+if {$kit eq "sky130"} {
+  # The sky130 SRAMs have only a typical view, so they get twice the derate.
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+}
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set cfg [at_mean_arrival clk_cfg]
+
+# data mover
+set_input_delay {*}$core -max 5.3 $mover_inputs
+set_input_delay {*}$core -min 0.0 $mover_inputs
+set_output_delay {*}$core -max 5.3 $mover_outputs
+set_output_delay {*}$core -min 0.0 $mover_outputs
+
+# register port
+set_input_delay {*}$cfg -max 18.0 $register_inputs
+set_input_delay {*}$cfg -min 0.0 $register_inputs
+set_output_delay {*}$cfg -max 18.0 $register_outputs
+set_output_delay {*}$cfg -min 0.0 $register_outputs
+
+# scan ports
+# The flow times scan paths at the functional period, so the tester's 18 ns
+# of 40 ns is scaled there to the same share of a clk_core period.
+if {$mode eq "flow"} {
+  set scan_budget [expr {0.45 * $core_period}]
+} else {
+  set scan_budget 18.0
+}
+set_input_delay {*}$cfg -max $scan_budget $scan_inputs
+set_input_delay {*}$cfg -min 0.0 $scan_inputs
+set_output_delay {*}$core -max $scan_budget $scan_outputs
+set_output_delay {*}$core -min 0.0 $scan_outputs
+
+# asynchronous inputs
+# Crossings and reset pins are bounded by this delay, less than one clk_core
+# period after uncertainty, so that they settle within a cycle of the clock
+# that receives them.
+set crossing_bound 10.0
+set reset_pins [get_ports {rst_core_n rst_cfg_n}]
+
+# A zero input delay on each reset only anchors its bound, so that the flow
+# times and repairs the reset paths as sign-off does.
+set_input_delay {*}$core 0.0 [get_ports rst_core_n]
+set_input_delay {*}$cfg 0.0 [get_ports rst_cfg_n]
+
+# The resets assert asynchronously and reach reset synchronizers, and in test
+# mode the flops directly, so they need a bound but no clock period.
+set_max_delay -ignore_clock_latency $crossing_bound -from $reset_pins
+# A reset pin has no hold relation to either clock.
+set_false_path -hold -from $reset_pins
+
+# register port crossing
+# While shifting, both clocks come from the tester and every path is timed.
+if {$mode ne "shift"} {
+  set port_to_core [get_cells {u_cfg/request* u_cfg/access_we* u_cfg/access_addr* u_cfg/access_wdata*}]
+  set core_to_port [get_cells {u_cfg/core_ack* u_cfg/core_rdata*}]
+
+  # The request flag enters a two-flop synchronizer on clk_core, and the core
+  # copies the held access fields only after that synchronizer has passed the
+  # request, so these paths need a bound but no clk_core period.
+  set_max_delay -ignore_clock_latency $crossing_bound -from $port_to_core -to [get_clocks clk_core]
+  # The synchronizer takes the request flag at any phase, and the held fields
+  # never change while the core copies them.
+  set_false_path -hold -from $port_to_core -to [get_clocks clk_core]
+
+  # The acknowledge flag enters a two-flop synchronizer on clk_cfg, and
+  # cfg_rdata loads the held read data only after that synchronizer has
+  # passed the acknowledge, so these paths need a bound but no clk_cfg period.
+  set_max_delay -ignore_clock_latency $crossing_bound -from $core_to_port -to [get_clocks clk_cfg]
+  # The synchronizer takes the acknowledge flag at any phase, and the held
+  # read data never changes while clk_cfg loads it.
+  set_false_path -hold -from $core_to_port -to [get_clocks clk_cfg]
+}
