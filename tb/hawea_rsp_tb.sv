@@ -37,6 +37,7 @@ module hawea_rsp_tb;
   localparam int CHECK_STATUS = 1;
   localparam int CLEAR_DRAIN  = 2;
   localparam int SET_DRAIN    = 4;
+  localparam int GAPLESS      = 8;
 
   localparam int STREAM_DEPTH = 16384;
   localparam int RECORD_DEPTH = 1024;
@@ -1380,6 +1381,7 @@ module hawea_rsp_tb;
         set_drain();
         expect_read(STATUS, 32'h0, 32'h1);
       end
+      gap_percent = check[24 + 3] ? 0 : 20;
     end
     resume();
     wait_records(20000);
@@ -1394,7 +1396,7 @@ module hawea_rsp_tb;
     load_block();
     gap_percent = 10;
     out_stall_percent = 10;
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       if (phase > 0) begin
         load_block();
       end

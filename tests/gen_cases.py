@@ -53,6 +53,7 @@ MAP = 0x800
 CHECK_STATUS = 1
 CLEAR_DRAIN = 2
 SET_DRAIN = 4
+GAPLESS = 8
 
 
 class Case:
@@ -179,6 +180,10 @@ class Case:
                            | self.stream.dropped)
         if actions & CHECK_STATUS:
             self.stream.format_error = False
+
+    def gapless(self):
+        """Send the segment after the last checkpoint with a sample in every cycle."""
+        self.checks[-1] |= GAPLESS << 24
 
     def save(self):
         os.makedirs(CASES, exist_ok=True)
@@ -469,6 +474,15 @@ def format_errors():
     good()
     case.checkpoint(CHECK_STATUS)
 
+    # in_gate and in_last on three back-to-back samples after an open gate,
+    # which drop the open gate and the three gates that they start
+    case.gapless()
+    partial(10)
+    for index in range(3):
+        case.sample(burst_word(index), first=True, last=True)
+    good()
+    case.checkpoint(CHECK_STATUS)
+
     # enough dropped gates to hold DROPPED at its limit and wrap the gate number
     case.burst(65540)
     good()
@@ -561,10 +575,46 @@ def order_rule():
         case.gate(series_h, series_v, last=index == 15)
     case.pause()
 
+    # gates 0 to 2 of a new ray, with seeds 0 to 2, in which E_k at the seed
+    # order passes the rule by less than 2^31
+    case.write(CSR_SHIFT, 15)
+    case.write(WIDTH_SHIFT, 15)
+    case.end_block()
+    for k in range(model.NUM_BASIS):
+        assert entries[k] & 0xF == k
+        series_h, series_v = threshold_gate(rng, case.config, k)
+        case.gate(series_h, series_v, last=k == model.NUM_BASIS - 1)
+        orders = case.details[-1]["orders"]
+        assert orders[0] == k and len(orders) > 1, orders
+    case.pause()
+
     # one gate held at the output while the block drains
     case.gate(gates[16][0], gates[16][1], last=True)
     case.pause()
     case.save()
+
+
+def threshold_gate(rng, config, order):
+    """A gate that passes the order rule for vector k = order in its first pass, of
+    order k, where E_k and floor(S * 2^T_k / 2^16) agree in bits 40 to 31 and bit 31 is set."""
+    for _ in range(100000):
+        drift = [0.0, 0.0, 0.0] if order == 0 else [rng.uniform(-2.0, 2.0) for _ in range(3)]
+        series_h, series_v = weather_gate(rng, config.pulses, clutter=rng.uniform(1000.0, 12000.0),
+                                          signal=rng.uniform(300.0, 6000.0), noise=10.0, drift=drift)
+        coefs_h = model.project(config, series_h)
+        coefs_v = model.project(config, series_v)
+        energy = model.energies(coefs_h, coefs_v)
+        sums = model.accumulate(model.residual(config, series_h, coefs_h, order),
+                                model.residual(config, series_v, coefs_v, order))
+        power = sums["r0_h"] + sums["r0_v"]
+        for k in range(order + 1):
+            shift = config.csr_shift if k == 0 else config.width_shift
+            threshold = (power << shift) >> 16
+            if energy[k] <= threshold:
+                break
+            if k == order and energy[k] >> 31 == 1 and threshold >> 31 == 1:
+                return series_h, series_v
+    raise AssertionError("no threshold gate for order %d" % order)
 
 
 def leaked_record(config, before, detail, gate_before, gate, number, record):
