@@ -30,6 +30,26 @@ module rsp_order
   localparam int POWER_W = SUM_W + 1;
   localparam int SCALED_W = POWER_W + 15;
 
+  // register the seed address
+  // The gate number comes from the ring's slot file through a wide
+  // multiplexer, so it is registered before it reaches the macro pins.
+  logic              seed_issue;
+  logic [GATE_W-1:0] seed_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_issue <= 1'b0;
+    end else begin
+      seed_issue <= seed_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seed_req) begin
+      seed_address <= seed_gate;
+    end
+  end
+
   // clutter map port
   // A seed read takes the map, and the register port uses it otherwise.
   logic       ram_en;
@@ -38,9 +58,9 @@ module rsp_order
   logic [7:0] ram_rdata;
   logic       read_done;
 
-  assign ram_en = seed_req | map_en;
-  assign ram_we = ~seed_req & map_we;
-  assign ram_addr = seed_req ? seed_gate : map_addr;
+  assign ram_en = seed_issue | map_en;
+  assign ram_we = ~seed_issue & map_we;
+  assign ram_addr = seed_issue ? seed_address : map_addr;
 
   rsp_map_ram u_map (
     .clk   (clk),
@@ -80,7 +100,7 @@ module rsp_order
       seed_order <= '0;
       seed_hold <= 1'b0;
     end else begin
-      seed_read <= seed_req;
+      seed_read <= seed_issue;
       seed_data <= seed_read;
       seed_valid <= seed_data;
       if (seed_data) begin
