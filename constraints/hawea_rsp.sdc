@@ -103,16 +103,37 @@ if {$mode eq "flow"} {
 } else {
   set scan_budget 18.0
 }
-set_input_delay {*}$cfg -max $scan_budget $scan_inputs
-set_input_delay {*}$cfg -min 0.0 $scan_inputs
+# In the flow the tester's clock is clk_core, whose flops are nearly all of
+# the chains. scan_en and test_mode are static in each mode, so the flow
+# gives them no input delay and their trees, which reach every scan flop,
+# clock gate and reset bypass, get the whole period, as in shift, where they
+# have 22 ns of the tester's 40.
+if {$mode eq "flow"} {
+  set scan_clock $core
+  set static_inputs [get_ports {scan_en test_mode}]
+  set scan_inputs [get_ports {scan_in[*]}]
+  set_input_delay {*}$scan_clock 0.0 $static_inputs
+} else {
+  set scan_clock $cfg
+}
+set_input_delay {*}$scan_clock -max $scan_budget $scan_inputs
+set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
 set_output_delay {*}$core -max $scan_budget $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
+if {$mode eq "flow"} {
+  # The clk_cfg flops use the scan inputs and test_mode only while shifting,
+  # when one tester clock drives both clock ports. The shift mode times those
+  # paths, and in the flow the two clocks have no common period to time
+  # them by.
+  set_false_path -from [concat $scan_inputs $static_inputs] -to [get_clocks clk_cfg]
+}
 
 # asynchronous inputs
 # Crossings and reset pins are bounded by this delay, less than one clk_core
 # period after uncertainty, so that they settle within a cycle of the clock
-# that receives them.
-set crossing_bound 10.0
+# that receives them. The reset trees reach about 3,500 flops and take
+# about 10 ns at the slow corner.
+set crossing_bound 12.0
 set reset_pins [get_ports {rst_core_n rst_cfg_n}]
 
 # A zero input delay on each reset only anchors its bound, so that the flow

@@ -8,7 +8,7 @@ they could show. A second reading of the plan against the requirements
 added rows 11 to 13. Every row below has its failing case, the fix that
 the plan and the specification now carry, and the test or run that
 covers it. Run names are those of the top-level testbench (for example
-``test=drain``) or of the run records.
+``test=dwell``) or of the run records.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ covers it. Run names are those of the top-level testbench (for example
        drain request stops ingest after the open gate, the rest of the
        block empties, and ``STATUS.DRAINED`` reports it. Earlier writes
        are ignored and set ``ACCESS_ERR``.
-     - ``test=drain``
+     - ``test=dwell``
    * - 2
      - The core raises its acknowledge, ``clk_cfg`` samples it, and
        ``rst_core_n`` falls. ``cfg_ack`` then rises for a write that the
@@ -39,7 +39,7 @@ covers it. Run names are those of the top-level testbench (for example
      - The ``clk_cfg`` side is reset by either reset pin. The holding
        registers have no reset. A request pending across a core reset
        is performed once after it.
-     - ``test=core_reset``, ``test=cfg_reset``, ``test=both_resets``
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``
    * - 3
      - With 46% taken over the core less the macros, the cells must fit
        the 520 um spine at 85 to 92% density, which does not route on
@@ -64,7 +64,7 @@ covers it. Run names are those of the top-level testbench (for example
      - medium
      - The register is cleared at every pass start, and ``R1`` sums
        N - 1 products. The model does the same.
-     - ``test=orders``
+     - ``test=order``
    * - 6
      - The plan's own cycle model gives 382 cycles per gate at N = 64
        and 702 at N = 128, so the 300-cycle bound holds only for
@@ -72,7 +72,7 @@ covers it. Run names are those of the top-level testbench (for example
      - medium
      - The 300-cycle bound applies to 32-pulse dwells, and the
        specification bounds a gate by 5N + 80 cycles.
-     - ``test=workload``, ``test=dwell128``
+     - ``test=workload``, ``test=dwell``
    * - 7
      - The sky130 netlist's ``scan_out`` follows the last flop of each
        chain in ``func``, while the IHP netlist drives 0.
@@ -112,7 +112,7 @@ covers it. Run names are those of the top-level testbench (for example
        through its own synchronizer. A started access always completes,
        so a request pending at a cfg reset is performed completely or
        not at all.
-     - ``test=cfg_reset``
+     - ``test=reset_cfg``
    * - 12
      - After a core reset the block accepts gates at once, before the
        host has loaded ``DWELL`` and the tables, and records leave with
@@ -121,7 +121,7 @@ covers it. Run names are those of the top-level testbench (for example
      - ``DRAIN`` is set by every core reset, so ``in_ready`` stays low
        until the host clears it. The host reloads ``DWELL`` and both
        tables after every core reset.
-     - ``test=core_reset``, ``test=registers``
+     - ``test=reset_core``, ``test=registers``
    * - 13
      - A core reset in mid-ray restarts the gate count while the data
        mover continues, so later gates get the range correction and
@@ -131,4 +131,4 @@ covers it. Run names are those of the top-level testbench (for example
        sample of a ray's first gate, and ingest discards samples until
        the next ``in_gate``. The specification and the integration notes
        say so.
-     - ``test=core_reset``
+     - ``test=reset_core``

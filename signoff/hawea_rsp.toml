@@ -37,7 +37,7 @@ lef = "$views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # longest bound on a crossing or a reset pin
 [timing]
-max_delay_ns = 10.0
+max_delay_ns = 12.0
 
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]

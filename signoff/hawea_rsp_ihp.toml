@@ -34,7 +34,7 @@ name = "RM_IHPSG13_1P_1024x8_c2_bm_bist"
 
 # longest bound on a crossing or a reset pin
 [timing]
-max_delay_ns = 10.0
+max_delay_ns = 12.0
 
 # ports that the specification's budgets leave out
 # Every input has a driver and every port a budget in both modes. While

@@ -1,0 +1,103 @@
+# Hawea-RSP build
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CPUS ?= 0-7
+FLOW_VARIANT ?= base
+WORK := build/flow
+KEYS := $(WORK)/keys/$(FLOW_VARIANT)
+
+# Yosys's abc hangs with a long TMPDIR.
+export TMPDIR := /tmp
+
+ORFS := taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+STAGE := flow/stage.sh
+SYNTH_INPUTS = $$(flow/orfs_vars.sh VERILOG_FILES SDC_FILE LIB_FILES DONT_USE_CELLS SYNTH_ARGS \
+  SYNTH_HIERARCHICAL SYNTH_HDL_FRONTEND ABC_AREA ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS)
+CHECK_PLACE := flow/check_place.py --variant $(FLOW_VARIANT)
+
+.PHONY: all views synth floorplan global_place place cts route finish
+.PHONY: check_floorplan test_check_floorplan test_check_place
+
+all: place check_floorplan
+
+# SRAM views for the flow
+views:
+	@$(STAGE) views $(KEYS) flow/sram_views.sh -- flow/sram_views.sh $(WORK)/views
+
+# synthesis
+synth: views
+	@$(STAGE) synth $(KEYS) $(KEYS)/views.key flow/design_files.py $(SYNTH_INPUTS) -- \
+	  sh -c '$(ORFS) clean_synth && $(ORFS) synth'
+
+# floorplan, scan flops, taps and power grid
+floorplan: synth
+	@$(STAGE) floorplan $(KEYS) $(KEYS)/synth.key flow/config.mk flow/outline.mk flow/floorplan.tcl \
+	  flow/scan_replace.tcl flow/floorplan_sdc.tcl flow/tapcell.tcl flow/pdn.tcl -- \
+	  sh -c '$(ORFS) clean_floorplan && $(ORFS) do-2_1_floorplan && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan_sdc.tcl RUN_LOG_NAME_STEM=2_1_floorplan_sdc && \
+	    $(ORFS) floorplan'
+
+# global placement and scan stitching
+global_place: floorplan
+	@$(STAGE) global_place $(KEYS) $(KEYS)/floorplan.key flow/config.mk flow/scan_stitch.tcl -- \
+	  sh -c '$(ORFS) clean_place && $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp'
+	@$(CHECK_PLACE) --stage 3_3_place_gp
+
+# repair and detailed placement
+place: global_place
+	@$(STAGE) place $(KEYS) $(KEYS)/global_place.key flow/config.mk flow/resize_setup.tcl \
+	  flow/legalize_setup.tcl -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(CHECK_PLACE) --stage 3_place --legal
+
+# clock tree and timing repair
+cts: place
+	@$(STAGE) cts $(KEYS) $(KEYS)/place.key flow/config.mk flow/legalize_setup.tcl flow/post_cts.tcl -- \
+	  sh -c '$(ORFS) clean_cts && $(ORFS) cts'
+
+# global and detailed routing
+route: cts
+	@$(STAGE) route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl -- \
+	  sh -c '$(ORFS) clean_route && $(ORFS) route'
+
+# fill, reports and GDS
+finish: route
+	@$(STAGE) finish $(KEYS) $(KEYS)/route.key flow/config.mk -- \
+	  sh -c '$(ORFS) clean_finish && $(ORFS) finish'
+
+# floorplan and scan targets on the placed design
+check_floorplan: place
+	@scripts/check_floorplan.sh $(FLOW_VARIANT) 3_place
+
+# The check must reject a turned bank, and for that reason. Like the test
+# below, it works on the placed design already built.
+test_check_floorplan:
+	@scripts/check_floorplan.sh $(FLOW_VARIANT) 3_place tests/cases/floorplan_turned_bank.tcl \
+	  > $(WORK)/test_check_floorplan.log 2>&1; \
+	status=$$?; cat $(WORK)/test_check_floorplan.log; \
+	if [ $$status = 0 ]; then echo "test_check_floorplan: FAIL the check passed a turned bank"; exit 1; fi; \
+	if ! grep -q "row 2 banks are R0" $(WORK)/test_check_floorplan.log; then \
+	  echo "test_check_floorplan: FAIL the check did not name the turned bank"; exit 1; fi; \
+	echo "test_check_floorplan: passed, the turned bank was rejected"
+
+# The placement gate must name each of four planted faults.
+test_check_place:
+	@$(CHECK_PLACE) --stage 3_3_place_gp --mutation tests/cases/place_faults.tcl \
+	  --extra-sdc tests/cases/place_faults.sdc > $(WORK)/test_check_place.log 2>&1; \
+	status=$$?; cat $(WORK)/test_check_place.log; \
+	if [ $$status = 0 ]; then echo "test_check_place: FAIL the gate passed a damaged database"; exit 1; fi; \
+	for fault in "off the manufacturing grid" "VPWR is unconnected" "unconstrained endpoint" "empty query"; do \
+	  if ! grep -q "FAIL.*$$fault" $(WORK)/test_check_place.log; then \
+	    echo "test_check_place: FAIL the gate did not report: $$fault"; exit 1; fi; \
+	done; \
+	echo "test_check_place: passed, all four faults were reported"
+
+-include flow/ihp.mk
+-include flow/xprop.mk
+
+.PHONY: ci
+
+# the checks of every landing (.ci/run)
+ci:
+	@scripts/ci.sh

@@ -1,0 +1,122 @@
+Verification
+============
+
+The block is verified against the interface specification and the
+bit-exact reference model. The top-level testbench was written from the
+specification alone, without reading the unit RTL, and every record that
+it receives is compared with the model's record for the same gate. The
+sign-off command ``signoff`` runs the testbench, coverage and mutants;
+the project's own scripts cover the checks that it does not make.
+
+Testbench runs
+--------------
+
+``tests/gen_cases.py`` writes the inputs and expected records of each run
+into ``tests/cases/`` from the reference model. The testbench
+(``tb/hawea_rsp_tb.sv``) reads them, drives both clocks with the
+``clk_cfg`` edges half a core period from the ``clk_core`` edges, checks
+every output in every cycle where the specification defines it, and
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - sustained 32-pulse gates with ``FULL_PASSES``, register traffic
+       during the stream, ``FIGURE cycles_per_gate``
+   * - ``test=dwell``
+     - 64- and 128-pulse dwells against 5N + 80 cycles per gate, a dwell
+       change with the ring full, a table write before ``DRAINED``
+   * - ``test=backpressure``
+     - random gaps on ``in_valid`` and stalls on ``out_ready`` with the
+       ring full
+   * - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``
+     - each reset alone and both together at the minimum length, in
+       mid-traffic and in each cycle of a register transfer, from random
+       start states, with an access in the first cycle after each reset
+   * - ``test=format``
+     - every malformed-input case, ``DROPPED`` saturation, gate number
+       wrap, back-to-back samples with both markers
+   * - ``test=order``
+     - seeds, hold bits, convergence, strong gates next to weak ones, and
+       gates at the comparator's bit boundaries
+   * - ``test=registers``
+     - reset values, access rules, write-one-to-clear, the register-port
+       timing bounds, arithmetic limits
+
+``scan_out`` is checked to be 0 at every sample point of every run,
+because ``test_mode`` is 0 throughout.
+
+Coverage and mutants
+--------------------
+
+The figures below come from ``signoff run signoff/hawea_rsp.toml --only
+design,bench,coverage,mutants`` on the RTL of the commit named in the
+README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - line coverage
+     - 99.65% (1,142 of 1,146)
+     - 90%
+   * - branch coverage
+     - 99.61% (511 of 513)
+     - 90%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 26
+   * - mutants caught, control logic
+     - 19 of 20
+     - 14
+
+Three mutants survive. Each one removes the reset of a flop, and no input
+within the specification can show it at the ports:
+
+* ``u_order.u_energy.operand_valid`` loads ``running & ~coefs_valid``
+  at every edge, and ``running`` is held at 0 by the core reset, so the
+  flop is 0 after the first of the twelve ``clk_core`` edges that the
+  minimum reset length guarantees.
+* ``u_moments.u_cordic.absolute`` likewise loads 0 at the first edge of
+  the reset, because the unit's ``held`` and ``busy`` flops are in reset.
+* The first stage of the acknowledge synchronizer in ``u_cfg`` differs
+  only if the core acknowledge is 1 at the edge where the ``clk_cfg``
+  reset releases. A core reset clears that acknowledge at once, and a
+  ``clk_cfg`` reset clears it within three ``clk_core`` cycles through
+  the synchronous clear, well inside the 160 ns minimum.
+
+Probed copies of the RTL with each of the three mutants passed all nine
+runs, and the flop in question was 0 at every reset release (138 core
+releases, 198 register-port releases).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Seen to fail on
+   * - four-state reset simulation in Icarus, all flops starting at X
+     - ``make xprop``
+     - ``make xprop-selftest``, a copy without the ``out_valid`` reset
+   * - IHP setup at slow 1.08 V 125 C with an estimated wire load
+     - ``make ihp-sta``
+     - ``make ihp-sta-fails``, a 4 ns ``clk_core``
+   * - placement gate (unconstrained endpoints, unmatched constraints,
+       illegal macros, unconnected supplies)
+     - part of ``make place``
+     - ``make test_check_place``, four planted faults
+   * - floorplan and scan targets
+     - ``make check_floorplan``
+     - ``make test_check_floorplan``, a turned bank
+
+Not yet run: gate-level simulation of the netlists, the scan shift
+simulation through every chain, and the port-trace comparison between
+the IHP and sky130 netlists. They need the routed netlist.

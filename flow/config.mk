@@ -1,0 +1,89 @@
+# Hawea-RSP on sky130hd
+export PLATFORM = sky130hd
+export DESIGN_NAME = hawea_rsp
+export DESIGN_NICKNAME = hawea_rsp
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT_ROOT)/flow
+export VIEWS_DIR ?= $(PROJECT_ROOT)/build/flow/views
+
+# sources and constraints
+# Simple assignments, so that the design description is read once.
+DESIGN_JSON ?= $(firstword $(wildcard $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/designs/hawea_rsp.json))
+ifeq ($(origin VERILOG_FILES),undefined)
+  export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(FLOW_DIR)/design_files.py $(DESIGN_JSON) files))
+endif
+ifeq ($(origin SDC_FILE),undefined)
+  export SDC_FILE := $(addprefix $(PROJECT_ROOT)/,$(shell $(FLOW_DIR)/design_files.py $(DESIGN_JSON) flow_sdc))
+endif
+
+# The SDC is read again after the clock tree, when the flow has unset SDC_FILE.
+export FLOW_SDC := $(SDC_FILE)
+
+# corners and views
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 \
+              sky130_sram_1kbyte_1rw1r_32x256_8 \
+              sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIBS = $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m).lib)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Synthesis maps against the slow corner, which sets the clock. The platform
+# assigns LIB_FILES after this file is read, so the setting is an override.
+SYNTH_LIB ?= $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+override export LIB_FILES = $(SYNTH_LIB) $(SRAM_LIBS)
+
+# synthesis
+# Yosys keeps its own ABC pass. The adders in the RTL are prefix adders by
+# hand, and -noabc gave the same slow-corner slack with 5% more cell area.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS =
+export ABC_AREA = 1
+
+# The carry-save trees of the multipliers and accumulators map to the kit's
+# full and half adders. Against gates alone this took the netlist from
+# 112,595 to 71,343 cells and 11% less cell area, and every register path
+# still met the clock after placement.
+export ADDER_MAP_FILE = $(PLATFORM_DIR)/cells_adders_hd.v
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# Keep enable flops out of the netlist: their scan twin (sedfxtp) costs twice
+# the setup time of a mux ahead of sdfxtp.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# floorplan
+include $(FLOW_DIR)/outline.mk
+export FP_HALO = 5
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = met4
+
+# placement
+export PLACE_DENSITY = 0.58
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_setup.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize_setup.tcl
+# The detailed-placement optimizer ignores cell padding and moved a tie cell
+# against its neighbour, so it stays off.
+export ENABLE_DPO = 0
+
+# clock tree and timing repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/legalize_setup.tcl
+
+export NUM_CORES = 8

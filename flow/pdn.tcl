@@ -1,0 +1,25 @@
+# Hawea-RSP power grid
+
+# supply connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard-cell grid, whose met5 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# SRAMs: met5 straps land on the met4 sides of each macro's supply ring
+set halo $::env(FP_HALO)
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo [list $halo $halo $halo $halo] -default -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}

@@ -1,0 +1,83 @@
+# Hawea-RSP physical flow
+
+The block is laid out on sky130hd with OpenROAD-flow-scripts (ORFS), driven by the top-level `Makefile`. The project adds its own settings (`flow/config.mk`, `flow/outline.mk`) and hook scripts to the stock flow, and its own gates after each placement stage. Everything that a run writes goes to `build/flow/`, which is never committed.
+
+You start a full build with `make`. Each stage runs again only when the content of one of its inputs changes, or when the stage before it ran again. File dates play no part, so a fresh checkout or a touched file does not rebuild anything that is already built from the same sources. The digests are kept in `build/flow/keys/`.
+
+## Targets
+
+| Target | What it does |
+|---|---|
+| `views` | run-time copies of the three SRAM views in `build/flow/views/` |
+| `synth` | Yosys synthesis of the RTL listed in `design.json` |
+| `floorplan` | outline, macros, pins, blockages, scan flops, taps and power grid |
+| `global_place` | global placement, scan stitching, then the placement gate |
+| `place` | repair and detailed placement, then the placement gate |
+| `check_floorplan` | the floorplan and scan check on the placed design |
+| `test_check_place` | the placement gate on a damaged database, which it must reject |
+| `test_check_floorplan` | the floorplan check on a turned bank, which it must reject |
+| `all` | `place` and `check_floorplan` (the default) |
+
+Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name` keeps a separate build of the same sources.
+
+## Stages and hooks
+
+| Stage | Project file | Purpose |
+|---|---|---|
+| views | `sram_views.sh` | adds `ANTENNAGATEAREA 0.06` to every SRAM input pin, and drops the SRAMs' 0.04 ns pin slew limit |
+| synthesis | `config.mk` | slow-corner Liberty for ABC, hierarchical synthesis, no enable flops |
+| floorplan | `floorplan.tcl` | macros, channel blockages and pins (`FOOTPRINT_TCL`) |
+| floorplan | `scan_replace.tcl` | scan flops, and the report of the scan-replaced cell area |
+| floorplan | `floorplan_sdc.tcl` | rewrites the floorplan SDC after scan replacement |
+| floorplan | `tapcell.tcl`, `pdn.tcl` | rows cut at the halos, taps, power grid |
+| global placement | `scan_stitch.tcl` | eight chains by location (`POST_GLOBAL_PLACE_TCL`) |
+| placement repair | `resize_setup.tcl` | a fanout limit of 24, so that large nets get buffer trees |
+| detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, and new buffers on the supply nets |
+| clock tree | `post_cts.tcl` | SDC read again with the tree built, timing repair |
+
+`scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
+
+## Outline
+
+The die holds two columns of four 512 x 32 banks (683.1 x 416.54 um) with the logic spine between them. Its width is the two 40 um outer gaps, the two columns and the spine. Its height is the bank stack: a 30 um south channel, channels A, B and C of 60, 40 and 60 um between the rows, and a 100 um north channel. Each bank's top edge is moved up to the next point 0.8 um above a multiple of 6.9 um, where SRAM columns are known to route, so each channel is at most 6.9 um wider than planned. The stack is then 1977.9 um high.
+
+Utilization is the standard-cell area of the scan-replaced netlist, without taps or fill, over the placeable area: the core less the macros, a 5 um halo round each, and the blockages over the channels and gaps. The read-register bands in channels A and C are placeable. The placeable area grows by the core height, 1972.46 um, for each micron of spine, so the spine for the 46% start is
+
+    spine = 966.4 + (A / 0.46 - P) / 1972.46
+
+where A is the scan-replaced cell area and P the placeable area with a 966.4 um spine. `check_floorplan` prints this width for the current netlist. The outline in `outline.mk` is kept until the RTL is frozen.
+
+| Item | Value |
+|---|---|
+| scan-replaced cell area A | 692,513 um2 |
+| spine | 966.4 um |
+| die | 2412.6 x 1977.9 um (4.77 mm2), 1.22:1 |
+| core | one row in from the die on each side |
+| placeable area | about 1.505 mm2 |
+
+The core stands one row in from the die, so that the met1 rails stop short of the edge and only the met5 straps become supply pins.
+
+## Floorplan
+
+The west column holds H banks 0 to 3 and the east column V banks 4 to 7, row 1 at the south. West rows 1 and 3 are R0 and rows 2 and 4 MX, east rows MY and R180, so that every read port faces channel A or C and every write-control side faces an outer gap. The clutter map sits flush with the core's south edge in the middle of the spine, below channel A. The basis table is centred in the spine level with row 3. Both leave corridors of more than 110 um.
+
+Every channel and gap carries a soft placement blockage, so that only repair buffers land there. Channels A and C keep a band of five rows open over each column's read data pins, for the read registers.
+
+| Edge | Layer | Pins, in order |
+|---|---|---|
+| north, over the spine, west to east | met2 | `in_valid`, `in_ready`, `in_gate`, `in_last`, `in_data[0]` to `[31]`, `out_valid`, `out_ready`, `out_data[0]` to `[127]` |
+| west, northern 200 um, north to south | met3 | `clk_core`, `rst_core_n`, `clk_cfg`, `rst_cfg_n`, `cfg_req`, `cfg_we`, `cfg_addr`, `cfg_wdata`, `cfg_ack`, `cfg_rdata`, `test_mode`, `scan_en`, `scan_in`, `scan_out` |
+
+Signals route on met1 to met4. The grid has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um, which are the block's `VDD` and `VSS` pins and run from edge to edge. Over each SRAM the met5 straps land on the met4 sides of its supply ring.
+
+## Scan
+
+`scan_replace` swaps every flop for its scan twin after the floorplan. Synthesis uses no enable flops, because their scan twin `sedfxtp` has twice the setup time of a mux ahead of `sdfxtp`. After global placement `scan_stitch.tcl` builds eight chains, within one flop of each other in length. Chain i ends at the flop behind `scan_out[i]`, which is bit i of the `RANGE_STEP` register. The `clk_cfg` flops fill the heads of the first chains, and a `dlxtn` lockup latch clocked by `clk_cfg` passes each such chain to `clk_core`, once. Within a clock domain the flops follow a serpentine through 40 um stripes. `scan_en` drives every scan enable. The chains are listed in `reports/.../scan_chains.txt`.
+
+## Checks
+
+`flow/check_place.py` gates both placement stages. It reads the database afresh and fails on a warning from the SDC, an object query in the SDC that matches nothing, an unconstrained endpoint, a macro that is unplaced, turned, off the manufacturing grid, outside the die or overlapping another, a supply pin off `VDD` or `VSS`, a supply grid that `check_power_grid` rejects, an illegal placement after detailed placement, or an error in the flow's own logs. It also prints the slack at the slow corner.
+
+`scripts/check_floorplan.sh` holds the placed design to this guide: outline and aspect ratio, bank positions, orientations and channels, the 6.9 um rule, the tables and corridors, halos, blockages, utilization within 1.5 points of 46%, pin edges, layers and order, and the scan chains traced from `scan_in` to `scan_out`.
+
+Both checks fail when they cannot read what they judge. `make test_check_place` and `make test_check_floorplan` run them on the damaged inputs in `tests/cases/` and pass only if the checks reject them for the planted reason.
