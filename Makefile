@@ -16,7 +16,7 @@ SYNTH_INPUTS = $$(flow/orfs_vars.sh VERILOG_FILES SDC_FILE LIB_FILES DONT_USE_CE
   SYNTH_HIERARCHICAL SYNTH_HDL_FRONTEND ABC_AREA ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS)
 CHECK_PLACE := flow/check_place.py --variant $(FLOW_VARIANT)
 
-.PHONY: all views synth floorplan global_place place cts route finish
+.PHONY: all views synth floorplan global_place place cts global_route route finish
 .PHONY: check_floorplan test_check_floorplan test_check_place
 
 all: place check_floorplan
@@ -53,13 +53,19 @@ place: global_place
 
 # clock tree and timing repair
 cts: place
-	@$(STAGE) cts $(KEYS) $(KEYS)/place.key flow/config.mk flow/legalize_setup.tcl flow/post_cts.tcl -- \
+	@$(STAGE) cts $(KEYS) $(KEYS)/place.key flow/config.mk flow/cts_setup.tcl flow/legalize_setup.tcl \
+	  flow/post_cts.tcl -- \
 	  sh -c '$(ORFS) clean_cts && $(ORFS) cts'
 
-# global and detailed routing
-route: cts
-	@$(STAGE) route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl -- \
-	  sh -c '$(ORFS) clean_route && $(ORFS) route'
+# global routing with its repair
+global_route: cts
+	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl -- \
+	  sh -c '$(ORFS) clean_route && $(ORFS) grt'
+
+# detailed routing and fill cells
+route: global_route
+	@$(STAGE) route $(KEYS) $(KEYS)/global_route.key flow/config.mk -- \
+	  $(ORFS) route
 
 # fill, reports and GDS
 finish: route
@@ -95,6 +101,7 @@ test_check_place:
 
 -include flow/ihp.mk
 -include flow/xprop.mk
+-include flow/picture.mk
 
 .PHONY: ci
 

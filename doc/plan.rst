@@ -247,6 +247,27 @@ edge and enter through the north channel, which is 100 um tall.
    * - macros
      - 2.670 mm2
 
+The first synthesis sized the spine. With the bank stack snapped so
+that each bank's top edge lies 0.8 um above a multiple of 6.9 um, where
+SRAM columns are known to route, the height is 1,977.9 um. The
+placeable area grows by the core height (1,972.46 um) for each micron
+of spine, and the scan-replaced cell area of run 3 (618,427 um2) fills
+46% of it with an 885.4 um spine.
+
+.. list-table:: Derived outline (run 3)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - width: west gap, H column, spine, V column, east gap
+     - 40 + 683.1 + 885.4 + 683.1 + 40 = 2,331.6 um
+   * - height
+     - 1,977.9 um
+   * - die
+     - 4.61 mm2 at 1.18:1
+   * - core
+     - one row in from the die on each side
+
 Utilization is the standard-cell area of the scan-replaced netlist,
 without taps or fill, divided by the placeable core area, which is the
 core less the macros, their halos and the blockages over channels and

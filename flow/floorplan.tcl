@@ -17,7 +17,7 @@ set corridor_min 110.0
 set band_rows 5
 set row_height 2.72
 
-proc um {value} {
+proc to_dbu {value} {
   return [expr {round($value * 1000.0)}]
 }
 
@@ -45,7 +45,7 @@ proc place_at {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  if {abs([$box xMin] - [um $x]) > 1 || abs([$box yMin] - [um $y]) > 1} {
+  if {abs([$box xMin] - [to_dbu $x]) > 1 || abs([$box yMin] - [to_dbu $y]) > 1} {
     utl::error FLW 901 "[$inst getName] landed at [$box xMin] [$box yMin], not at $x $y"
   }
   utl::info FLW 902 [format "%s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
@@ -55,7 +55,7 @@ proc soft_blockage {x1 y1 x2 y2} {
   if {$x2 - $x1 < 0.01 || $y2 - $y1 < 0.01} {
     return
   }
-  set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
   $blockage setSoft
 }
 

@@ -9,7 +9,7 @@ proc fault {message} {
 proc note {message} {
   puts "check_floorplan: $message"
 }
-proc um {dbu_value} {
+proc to_um {dbu_value} {
   return [expr {$dbu_value / 1000.0}]
 }
 
@@ -20,8 +20,8 @@ if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) != ""} {
 }
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
+set die_width [to_um [$die dx]]
+set die_height [to_um [$die dy]]
 set halo $::env(FP_HALO)
 set spine_width $::env(FP_SPINE_WIDTH)
 note "checking [file tail $::env(CHECK_DB)], die $die_width x $die_height um"
@@ -71,7 +71,7 @@ foreach inst $banks {
 
 # macro positions and orientations
 note "macros"
-set bank_width [um [[$bank(0) getMaster] getWidth]]
+set bank_width [to_um [[$bank(0) getMaster] getWidth]]
 set spine_x [expr {$outer_gap + $bank_width}]
 set east_x [expr {$spine_x + $spine_width}]
 if {abs($east_x + $bank_width + $outer_gap - $die_width) > 0.01} {
@@ -89,18 +89,18 @@ for {set row 0} {$row < 4} {incr row} {
   if {[$west getOrient] != [lindex $west_orient $row] || [$east getOrient] != [lindex $east_orient $row]} {
     fault "row [expr {$row + 1}] banks are [$west getOrient] and [$east getOrient], plan has [lindex $west_orient $row] and [lindex $east_orient $row]"
   }
-  if {abs([um [$west_box xMin]] - $outer_gap) > 0.01 || abs([um [$east_box xMin]] - $east_x) > 0.01} {
+  if {abs([to_um [$west_box xMin]] - $outer_gap) > 0.01 || abs([to_um [$east_box xMin]] - $east_x) > 0.01} {
     fault "row [expr {$row + 1}] banks are not at x = $outer_gap and $east_x"
   }
   if {[$west_box yMin] != [$east_box yMin]} {
     fault "row [expr {$row + 1}] banks stand at different heights"
   }
-  set channel [expr {[um [$west_box yMin]] - $previous_top}]
+  set channel [expr {[to_um [$west_box yMin]] - $previous_top}]
   set planned [lindex $planned_channels $row]
   if {$channel < $planned - 0.01 || $channel > $planned + $snap_slack} {
     fault "channel below row [expr {$row + 1}] is [format %.2f $channel] um, plan $planned um"
   }
-  set previous_top [um [$west_box yMax]]
+  set previous_top [to_um [$west_box yMax]]
 }
 set north_space [expr {$die_height - $previous_top}]
 if {$north_space < $north_channel - 0.01 || $north_space > $north_channel + $snap_slack} {
@@ -110,7 +110,7 @@ if {$north_space < $north_channel - 0.01 || $north_space > $north_channel + $sna
 # SRAM top edges, except where a macro is flush with the core edge
 foreach inst [concat $banks $table $map] {
   set box [$inst getBBox]
-  set top [um [$box yMax]]
+  set top [to_um [$box yMax]]
   set offset [expr {fmod($top - 0.8 + 1000 * 6.9, 6.9)}]
   if {[$box yMin] != [[$block getCoreArea] yMin] && min($offset, 6.9 - $offset) > 0.01} {
     fault "[$inst getName] top edge at $top um is not 0.8 um above a multiple of 6.9 um"
@@ -118,11 +118,11 @@ foreach inst [concat $banks $table $map] {
 }
 
 # tables in the spine
-set row1_top [um [[$bank(0) getBBox] yMax]]
+set row1_top [to_um [[$bank(0) getBBox] yMax]]
 set row3_box [$bank(2) getBBox]
 set map_box [$map getBBox]
 set table_box [$table getBBox]
-if {[um [$map_box yMax]] > $row1_top + 0.01} {
+if {[to_um [$map_box yMax]] > $row1_top + 0.01} {
   fault "clutter map reaches above channel A"
 }
 if {[$table_box yMin] < [$row3_box yMin] || [$table_box yMax] > [$row3_box yMax]} {
@@ -130,8 +130,8 @@ if {[$table_box yMin] < [$row3_box yMin] || [$table_box yMax] > [$row3_box yMax]
 }
 foreach inst [list $map $table] {
   set box [$inst getBBox]
-  set west_corridor [expr {[um [$box xMin]] - $spine_x - $halo}]
-  set east_corridor [expr {$east_x - [um [$box xMax]] - $halo}]
+  set west_corridor [expr {[to_um [$box xMin]] - $spine_x - $halo}]
+  set east_corridor [expr {$east_x - [to_um [$box xMax]] - $halo}]
   if {min($west_corridor, $east_corridor) < $corridor_min} {
     fault "corridors beside [$inst getName] are [format %.1f $west_corridor] and [format %.1f $east_corridor] um"
   }

@@ -133,156 +133,156 @@ reason = "scan flops replace plain ones after the floorplan, and the chains are 
 
 # IR drop feed
 # A ring around the block feeds both ends of every met5 strap. The straps run
-# the full width of a 2186.2 x 1977.9 um die at a 27.2 um pitch, VDD centered
+# the full width of a 2331.6 x 1977.9 um die at a 27.2 um pitch, VDD centered
 # at y = 27.2 + 27.2 k (k = 0 to 71) and VSS at y = 13.6 + 27.2 k (k = 0 to 72),
-# and are fed at x = 0.8 and x = 2185.4.
+# and are fed at x = 0.8 and x = 2330.8.
 [power]
 sources.VDD = [
-  ["met5", 0.8, 27.2], ["met5", 2185.4, 27.2],
-  ["met5", 0.8, 54.4], ["met5", 2185.4, 54.4],
-  ["met5", 0.8, 81.6], ["met5", 2185.4, 81.6],
-  ["met5", 0.8, 108.8], ["met5", 2185.4, 108.8],
-  ["met5", 0.8, 136.0], ["met5", 2185.4, 136.0],
-  ["met5", 0.8, 163.2], ["met5", 2185.4, 163.2],
-  ["met5", 0.8, 190.4], ["met5", 2185.4, 190.4],
-  ["met5", 0.8, 217.6], ["met5", 2185.4, 217.6],
-  ["met5", 0.8, 244.8], ["met5", 2185.4, 244.8],
-  ["met5", 0.8, 272.0], ["met5", 2185.4, 272.0],
-  ["met5", 0.8, 299.2], ["met5", 2185.4, 299.2],
-  ["met5", 0.8, 326.4], ["met5", 2185.4, 326.4],
-  ["met5", 0.8, 353.6], ["met5", 2185.4, 353.6],
-  ["met5", 0.8, 380.8], ["met5", 2185.4, 380.8],
-  ["met5", 0.8, 408.0], ["met5", 2185.4, 408.0],
-  ["met5", 0.8, 435.2], ["met5", 2185.4, 435.2],
-  ["met5", 0.8, 462.4], ["met5", 2185.4, 462.4],
-  ["met5", 0.8, 489.6], ["met5", 2185.4, 489.6],
-  ["met5", 0.8, 516.8], ["met5", 2185.4, 516.8],
-  ["met5", 0.8, 544.0], ["met5", 2185.4, 544.0],
-  ["met5", 0.8, 571.2], ["met5", 2185.4, 571.2],
-  ["met5", 0.8, 598.4], ["met5", 2185.4, 598.4],
-  ["met5", 0.8, 625.6], ["met5", 2185.4, 625.6],
-  ["met5", 0.8, 652.8], ["met5", 2185.4, 652.8],
-  ["met5", 0.8, 680.0], ["met5", 2185.4, 680.0],
-  ["met5", 0.8, 707.2], ["met5", 2185.4, 707.2],
-  ["met5", 0.8, 734.4], ["met5", 2185.4, 734.4],
-  ["met5", 0.8, 761.6], ["met5", 2185.4, 761.6],
-  ["met5", 0.8, 788.8], ["met5", 2185.4, 788.8],
-  ["met5", 0.8, 816.0], ["met5", 2185.4, 816.0],
-  ["met5", 0.8, 843.2], ["met5", 2185.4, 843.2],
-  ["met5", 0.8, 870.4], ["met5", 2185.4, 870.4],
-  ["met5", 0.8, 897.6], ["met5", 2185.4, 897.6],
-  ["met5", 0.8, 924.8], ["met5", 2185.4, 924.8],
-  ["met5", 0.8, 952.0], ["met5", 2185.4, 952.0],
-  ["met5", 0.8, 979.2], ["met5", 2185.4, 979.2],
-  ["met5", 0.8, 1006.4], ["met5", 2185.4, 1006.4],
-  ["met5", 0.8, 1033.6], ["met5", 2185.4, 1033.6],
-  ["met5", 0.8, 1060.8], ["met5", 2185.4, 1060.8],
-  ["met5", 0.8, 1088.0], ["met5", 2185.4, 1088.0],
-  ["met5", 0.8, 1115.2], ["met5", 2185.4, 1115.2],
-  ["met5", 0.8, 1142.4], ["met5", 2185.4, 1142.4],
-  ["met5", 0.8, 1169.6], ["met5", 2185.4, 1169.6],
-  ["met5", 0.8, 1196.8], ["met5", 2185.4, 1196.8],
-  ["met5", 0.8, 1224.0], ["met5", 2185.4, 1224.0],
-  ["met5", 0.8, 1251.2], ["met5", 2185.4, 1251.2],
-  ["met5", 0.8, 1278.4], ["met5", 2185.4, 1278.4],
-  ["met5", 0.8, 1305.6], ["met5", 2185.4, 1305.6],
-  ["met5", 0.8, 1332.8], ["met5", 2185.4, 1332.8],
-  ["met5", 0.8, 1360.0], ["met5", 2185.4, 1360.0],
-  ["met5", 0.8, 1387.2], ["met5", 2185.4, 1387.2],
-  ["met5", 0.8, 1414.4], ["met5", 2185.4, 1414.4],
-  ["met5", 0.8, 1441.6], ["met5", 2185.4, 1441.6],
-  ["met5", 0.8, 1468.8], ["met5", 2185.4, 1468.8],
-  ["met5", 0.8, 1496.0], ["met5", 2185.4, 1496.0],
-  ["met5", 0.8, 1523.2], ["met5", 2185.4, 1523.2],
-  ["met5", 0.8, 1550.4], ["met5", 2185.4, 1550.4],
-  ["met5", 0.8, 1577.6], ["met5", 2185.4, 1577.6],
-  ["met5", 0.8, 1604.8], ["met5", 2185.4, 1604.8],
-  ["met5", 0.8, 1632.0], ["met5", 2185.4, 1632.0],
-  ["met5", 0.8, 1659.2], ["met5", 2185.4, 1659.2],
-  ["met5", 0.8, 1686.4], ["met5", 2185.4, 1686.4],
-  ["met5", 0.8, 1713.6], ["met5", 2185.4, 1713.6],
-  ["met5", 0.8, 1740.8], ["met5", 2185.4, 1740.8],
-  ["met5", 0.8, 1768.0], ["met5", 2185.4, 1768.0],
-  ["met5", 0.8, 1795.2], ["met5", 2185.4, 1795.2],
-  ["met5", 0.8, 1822.4], ["met5", 2185.4, 1822.4],
-  ["met5", 0.8, 1849.6], ["met5", 2185.4, 1849.6],
-  ["met5", 0.8, 1876.8], ["met5", 2185.4, 1876.8],
-  ["met5", 0.8, 1904.0], ["met5", 2185.4, 1904.0],
-  ["met5", 0.8, 1931.2], ["met5", 2185.4, 1931.2],
-  ["met5", 0.8, 1958.4], ["met5", 2185.4, 1958.4],
+  ["met5", 0.8, 27.2], ["met5", 2330.8, 27.2],
+  ["met5", 0.8, 54.4], ["met5", 2330.8, 54.4],
+  ["met5", 0.8, 81.6], ["met5", 2330.8, 81.6],
+  ["met5", 0.8, 108.8], ["met5", 2330.8, 108.8],
+  ["met5", 0.8, 136.0], ["met5", 2330.8, 136.0],
+  ["met5", 0.8, 163.2], ["met5", 2330.8, 163.2],
+  ["met5", 0.8, 190.4], ["met5", 2330.8, 190.4],
+  ["met5", 0.8, 217.6], ["met5", 2330.8, 217.6],
+  ["met5", 0.8, 244.8], ["met5", 2330.8, 244.8],
+  ["met5", 0.8, 272.0], ["met5", 2330.8, 272.0],
+  ["met5", 0.8, 299.2], ["met5", 2330.8, 299.2],
+  ["met5", 0.8, 326.4], ["met5", 2330.8, 326.4],
+  ["met5", 0.8, 353.6], ["met5", 2330.8, 353.6],
+  ["met5", 0.8, 380.8], ["met5", 2330.8, 380.8],
+  ["met5", 0.8, 408.0], ["met5", 2330.8, 408.0],
+  ["met5", 0.8, 435.2], ["met5", 2330.8, 435.2],
+  ["met5", 0.8, 462.4], ["met5", 2330.8, 462.4],
+  ["met5", 0.8, 489.6], ["met5", 2330.8, 489.6],
+  ["met5", 0.8, 516.8], ["met5", 2330.8, 516.8],
+  ["met5", 0.8, 544.0], ["met5", 2330.8, 544.0],
+  ["met5", 0.8, 571.2], ["met5", 2330.8, 571.2],
+  ["met5", 0.8, 598.4], ["met5", 2330.8, 598.4],
+  ["met5", 0.8, 625.6], ["met5", 2330.8, 625.6],
+  ["met5", 0.8, 652.8], ["met5", 2330.8, 652.8],
+  ["met5", 0.8, 680.0], ["met5", 2330.8, 680.0],
+  ["met5", 0.8, 707.2], ["met5", 2330.8, 707.2],
+  ["met5", 0.8, 734.4], ["met5", 2330.8, 734.4],
+  ["met5", 0.8, 761.6], ["met5", 2330.8, 761.6],
+  ["met5", 0.8, 788.8], ["met5", 2330.8, 788.8],
+  ["met5", 0.8, 816.0], ["met5", 2330.8, 816.0],
+  ["met5", 0.8, 843.2], ["met5", 2330.8, 843.2],
+  ["met5", 0.8, 870.4], ["met5", 2330.8, 870.4],
+  ["met5", 0.8, 897.6], ["met5", 2330.8, 897.6],
+  ["met5", 0.8, 924.8], ["met5", 2330.8, 924.8],
+  ["met5", 0.8, 952.0], ["met5", 2330.8, 952.0],
+  ["met5", 0.8, 979.2], ["met5", 2330.8, 979.2],
+  ["met5", 0.8, 1006.4], ["met5", 2330.8, 1006.4],
+  ["met5", 0.8, 1033.6], ["met5", 2330.8, 1033.6],
+  ["met5", 0.8, 1060.8], ["met5", 2330.8, 1060.8],
+  ["met5", 0.8, 1088.0], ["met5", 2330.8, 1088.0],
+  ["met5", 0.8, 1115.2], ["met5", 2330.8, 1115.2],
+  ["met5", 0.8, 1142.4], ["met5", 2330.8, 1142.4],
+  ["met5", 0.8, 1169.6], ["met5", 2330.8, 1169.6],
+  ["met5", 0.8, 1196.8], ["met5", 2330.8, 1196.8],
+  ["met5", 0.8, 1224.0], ["met5", 2330.8, 1224.0],
+  ["met5", 0.8, 1251.2], ["met5", 2330.8, 1251.2],
+  ["met5", 0.8, 1278.4], ["met5", 2330.8, 1278.4],
+  ["met5", 0.8, 1305.6], ["met5", 2330.8, 1305.6],
+  ["met5", 0.8, 1332.8], ["met5", 2330.8, 1332.8],
+  ["met5", 0.8, 1360.0], ["met5", 2330.8, 1360.0],
+  ["met5", 0.8, 1387.2], ["met5", 2330.8, 1387.2],
+  ["met5", 0.8, 1414.4], ["met5", 2330.8, 1414.4],
+  ["met5", 0.8, 1441.6], ["met5", 2330.8, 1441.6],
+  ["met5", 0.8, 1468.8], ["met5", 2330.8, 1468.8],
+  ["met5", 0.8, 1496.0], ["met5", 2330.8, 1496.0],
+  ["met5", 0.8, 1523.2], ["met5", 2330.8, 1523.2],
+  ["met5", 0.8, 1550.4], ["met5", 2330.8, 1550.4],
+  ["met5", 0.8, 1577.6], ["met5", 2330.8, 1577.6],
+  ["met5", 0.8, 1604.8], ["met5", 2330.8, 1604.8],
+  ["met5", 0.8, 1632.0], ["met5", 2330.8, 1632.0],
+  ["met5", 0.8, 1659.2], ["met5", 2330.8, 1659.2],
+  ["met5", 0.8, 1686.4], ["met5", 2330.8, 1686.4],
+  ["met5", 0.8, 1713.6], ["met5", 2330.8, 1713.6],
+  ["met5", 0.8, 1740.8], ["met5", 2330.8, 1740.8],
+  ["met5", 0.8, 1768.0], ["met5", 2330.8, 1768.0],
+  ["met5", 0.8, 1795.2], ["met5", 2330.8, 1795.2],
+  ["met5", 0.8, 1822.4], ["met5", 2330.8, 1822.4],
+  ["met5", 0.8, 1849.6], ["met5", 2330.8, 1849.6],
+  ["met5", 0.8, 1876.8], ["met5", 2330.8, 1876.8],
+  ["met5", 0.8, 1904.0], ["met5", 2330.8, 1904.0],
+  ["met5", 0.8, 1931.2], ["met5", 2330.8, 1931.2],
+  ["met5", 0.8, 1958.4], ["met5", 2330.8, 1958.4],
 ]
 sources.VSS = [
-  ["met5", 0.8, 13.6], ["met5", 2185.4, 13.6],
-  ["met5", 0.8, 40.8], ["met5", 2185.4, 40.8],
-  ["met5", 0.8, 68.0], ["met5", 2185.4, 68.0],
-  ["met5", 0.8, 95.2], ["met5", 2185.4, 95.2],
-  ["met5", 0.8, 122.4], ["met5", 2185.4, 122.4],
-  ["met5", 0.8, 149.6], ["met5", 2185.4, 149.6],
-  ["met5", 0.8, 176.8], ["met5", 2185.4, 176.8],
-  ["met5", 0.8, 204.0], ["met5", 2185.4, 204.0],
-  ["met5", 0.8, 231.2], ["met5", 2185.4, 231.2],
-  ["met5", 0.8, 258.4], ["met5", 2185.4, 258.4],
-  ["met5", 0.8, 285.6], ["met5", 2185.4, 285.6],
-  ["met5", 0.8, 312.8], ["met5", 2185.4, 312.8],
-  ["met5", 0.8, 340.0], ["met5", 2185.4, 340.0],
-  ["met5", 0.8, 367.2], ["met5", 2185.4, 367.2],
-  ["met5", 0.8, 394.4], ["met5", 2185.4, 394.4],
-  ["met5", 0.8, 421.6], ["met5", 2185.4, 421.6],
-  ["met5", 0.8, 448.8], ["met5", 2185.4, 448.8],
-  ["met5", 0.8, 476.0], ["met5", 2185.4, 476.0],
-  ["met5", 0.8, 503.2], ["met5", 2185.4, 503.2],
-  ["met5", 0.8, 530.4], ["met5", 2185.4, 530.4],
-  ["met5", 0.8, 557.6], ["met5", 2185.4, 557.6],
-  ["met5", 0.8, 584.8], ["met5", 2185.4, 584.8],
-  ["met5", 0.8, 612.0], ["met5", 2185.4, 612.0],
-  ["met5", 0.8, 639.2], ["met5", 2185.4, 639.2],
-  ["met5", 0.8, 666.4], ["met5", 2185.4, 666.4],
-  ["met5", 0.8, 693.6], ["met5", 2185.4, 693.6],
-  ["met5", 0.8, 720.8], ["met5", 2185.4, 720.8],
-  ["met5", 0.8, 748.0], ["met5", 2185.4, 748.0],
-  ["met5", 0.8, 775.2], ["met5", 2185.4, 775.2],
-  ["met5", 0.8, 802.4], ["met5", 2185.4, 802.4],
-  ["met5", 0.8, 829.6], ["met5", 2185.4, 829.6],
-  ["met5", 0.8, 856.8], ["met5", 2185.4, 856.8],
-  ["met5", 0.8, 884.0], ["met5", 2185.4, 884.0],
-  ["met5", 0.8, 911.2], ["met5", 2185.4, 911.2],
-  ["met5", 0.8, 938.4], ["met5", 2185.4, 938.4],
-  ["met5", 0.8, 965.6], ["met5", 2185.4, 965.6],
-  ["met5", 0.8, 992.8], ["met5", 2185.4, 992.8],
-  ["met5", 0.8, 1020.0], ["met5", 2185.4, 1020.0],
-  ["met5", 0.8, 1047.2], ["met5", 2185.4, 1047.2],
-  ["met5", 0.8, 1074.4], ["met5", 2185.4, 1074.4],
-  ["met5", 0.8, 1101.6], ["met5", 2185.4, 1101.6],
-  ["met5", 0.8, 1128.8], ["met5", 2185.4, 1128.8],
-  ["met5", 0.8, 1156.0], ["met5", 2185.4, 1156.0],
-  ["met5", 0.8, 1183.2], ["met5", 2185.4, 1183.2],
-  ["met5", 0.8, 1210.4], ["met5", 2185.4, 1210.4],
-  ["met5", 0.8, 1237.6], ["met5", 2185.4, 1237.6],
-  ["met5", 0.8, 1264.8], ["met5", 2185.4, 1264.8],
-  ["met5", 0.8, 1292.0], ["met5", 2185.4, 1292.0],
-  ["met5", 0.8, 1319.2], ["met5", 2185.4, 1319.2],
-  ["met5", 0.8, 1346.4], ["met5", 2185.4, 1346.4],
-  ["met5", 0.8, 1373.6], ["met5", 2185.4, 1373.6],
-  ["met5", 0.8, 1400.8], ["met5", 2185.4, 1400.8],
-  ["met5", 0.8, 1428.0], ["met5", 2185.4, 1428.0],
-  ["met5", 0.8, 1455.2], ["met5", 2185.4, 1455.2],
-  ["met5", 0.8, 1482.4], ["met5", 2185.4, 1482.4],
-  ["met5", 0.8, 1509.6], ["met5", 2185.4, 1509.6],
-  ["met5", 0.8, 1536.8], ["met5", 2185.4, 1536.8],
-  ["met5", 0.8, 1564.0], ["met5", 2185.4, 1564.0],
-  ["met5", 0.8, 1591.2], ["met5", 2185.4, 1591.2],
-  ["met5", 0.8, 1618.4], ["met5", 2185.4, 1618.4],
-  ["met5", 0.8, 1645.6], ["met5", 2185.4, 1645.6],
-  ["met5", 0.8, 1672.8], ["met5", 2185.4, 1672.8],
-  ["met5", 0.8, 1700.0], ["met5", 2185.4, 1700.0],
-  ["met5", 0.8, 1727.2], ["met5", 2185.4, 1727.2],
-  ["met5", 0.8, 1754.4], ["met5", 2185.4, 1754.4],
-  ["met5", 0.8, 1781.6], ["met5", 2185.4, 1781.6],
-  ["met5", 0.8, 1808.8], ["met5", 2185.4, 1808.8],
-  ["met5", 0.8, 1836.0], ["met5", 2185.4, 1836.0],
-  ["met5", 0.8, 1863.2], ["met5", 2185.4, 1863.2],
-  ["met5", 0.8, 1890.4], ["met5", 2185.4, 1890.4],
-  ["met5", 0.8, 1917.6], ["met5", 2185.4, 1917.6],
-  ["met5", 0.8, 1944.8], ["met5", 2185.4, 1944.8],
-  ["met5", 0.8, 1972.0], ["met5", 2185.4, 1972.0],
+  ["met5", 0.8, 13.6], ["met5", 2330.8, 13.6],
+  ["met5", 0.8, 40.8], ["met5", 2330.8, 40.8],
+  ["met5", 0.8, 68.0], ["met5", 2330.8, 68.0],
+  ["met5", 0.8, 95.2], ["met5", 2330.8, 95.2],
+  ["met5", 0.8, 122.4], ["met5", 2330.8, 122.4],
+  ["met5", 0.8, 149.6], ["met5", 2330.8, 149.6],
+  ["met5", 0.8, 176.8], ["met5", 2330.8, 176.8],
+  ["met5", 0.8, 204.0], ["met5", 2330.8, 204.0],
+  ["met5", 0.8, 231.2], ["met5", 2330.8, 231.2],
+  ["met5", 0.8, 258.4], ["met5", 2330.8, 258.4],
+  ["met5", 0.8, 285.6], ["met5", 2330.8, 285.6],
+  ["met5", 0.8, 312.8], ["met5", 2330.8, 312.8],
+  ["met5", 0.8, 340.0], ["met5", 2330.8, 340.0],
+  ["met5", 0.8, 367.2], ["met5", 2330.8, 367.2],
+  ["met5", 0.8, 394.4], ["met5", 2330.8, 394.4],
+  ["met5", 0.8, 421.6], ["met5", 2330.8, 421.6],
+  ["met5", 0.8, 448.8], ["met5", 2330.8, 448.8],
+  ["met5", 0.8, 476.0], ["met5", 2330.8, 476.0],
+  ["met5", 0.8, 503.2], ["met5", 2330.8, 503.2],
+  ["met5", 0.8, 530.4], ["met5", 2330.8, 530.4],
+  ["met5", 0.8, 557.6], ["met5", 2330.8, 557.6],
+  ["met5", 0.8, 584.8], ["met5", 2330.8, 584.8],
+  ["met5", 0.8, 612.0], ["met5", 2330.8, 612.0],
+  ["met5", 0.8, 639.2], ["met5", 2330.8, 639.2],
+  ["met5", 0.8, 666.4], ["met5", 2330.8, 666.4],
+  ["met5", 0.8, 693.6], ["met5", 2330.8, 693.6],
+  ["met5", 0.8, 720.8], ["met5", 2330.8, 720.8],
+  ["met5", 0.8, 748.0], ["met5", 2330.8, 748.0],
+  ["met5", 0.8, 775.2], ["met5", 2330.8, 775.2],
+  ["met5", 0.8, 802.4], ["met5", 2330.8, 802.4],
+  ["met5", 0.8, 829.6], ["met5", 2330.8, 829.6],
+  ["met5", 0.8, 856.8], ["met5", 2330.8, 856.8],
+  ["met5", 0.8, 884.0], ["met5", 2330.8, 884.0],
+  ["met5", 0.8, 911.2], ["met5", 2330.8, 911.2],
+  ["met5", 0.8, 938.4], ["met5", 2330.8, 938.4],
+  ["met5", 0.8, 965.6], ["met5", 2330.8, 965.6],
+  ["met5", 0.8, 992.8], ["met5", 2330.8, 992.8],
+  ["met5", 0.8, 1020.0], ["met5", 2330.8, 1020.0],
+  ["met5", 0.8, 1047.2], ["met5", 2330.8, 1047.2],
+  ["met5", 0.8, 1074.4], ["met5", 2330.8, 1074.4],
+  ["met5", 0.8, 1101.6], ["met5", 2330.8, 1101.6],
+  ["met5", 0.8, 1128.8], ["met5", 2330.8, 1128.8],
+  ["met5", 0.8, 1156.0], ["met5", 2330.8, 1156.0],
+  ["met5", 0.8, 1183.2], ["met5", 2330.8, 1183.2],
+  ["met5", 0.8, 1210.4], ["met5", 2330.8, 1210.4],
+  ["met5", 0.8, 1237.6], ["met5", 2330.8, 1237.6],
+  ["met5", 0.8, 1264.8], ["met5", 2330.8, 1264.8],
+  ["met5", 0.8, 1292.0], ["met5", 2330.8, 1292.0],
+  ["met5", 0.8, 1319.2], ["met5", 2330.8, 1319.2],
+  ["met5", 0.8, 1346.4], ["met5", 2330.8, 1346.4],
+  ["met5", 0.8, 1373.6], ["met5", 2330.8, 1373.6],
+  ["met5", 0.8, 1400.8], ["met5", 2330.8, 1400.8],
+  ["met5", 0.8, 1428.0], ["met5", 2330.8, 1428.0],
+  ["met5", 0.8, 1455.2], ["met5", 2330.8, 1455.2],
+  ["met5", 0.8, 1482.4], ["met5", 2330.8, 1482.4],
+  ["met5", 0.8, 1509.6], ["met5", 2330.8, 1509.6],
+  ["met5", 0.8, 1536.8], ["met5", 2330.8, 1536.8],
+  ["met5", 0.8, 1564.0], ["met5", 2330.8, 1564.0],
+  ["met5", 0.8, 1591.2], ["met5", 2330.8, 1591.2],
+  ["met5", 0.8, 1618.4], ["met5", 2330.8, 1618.4],
+  ["met5", 0.8, 1645.6], ["met5", 2330.8, 1645.6],
+  ["met5", 0.8, 1672.8], ["met5", 2330.8, 1672.8],
+  ["met5", 0.8, 1700.0], ["met5", 2330.8, 1700.0],
+  ["met5", 0.8, 1727.2], ["met5", 2330.8, 1727.2],
+  ["met5", 0.8, 1754.4], ["met5", 2330.8, 1754.4],
+  ["met5", 0.8, 1781.6], ["met5", 2330.8, 1781.6],
+  ["met5", 0.8, 1808.8], ["met5", 2330.8, 1808.8],
+  ["met5", 0.8, 1836.0], ["met5", 2330.8, 1836.0],
+  ["met5", 0.8, 1863.2], ["met5", 2330.8, 1863.2],
+  ["met5", 0.8, 1890.4], ["met5", 2330.8, 1890.4],
+  ["met5", 0.8, 1917.6], ["met5", 2330.8, 1917.6],
+  ["met5", 0.8, 1944.8], ["met5", 2330.8, 1944.8],
+  ["met5", 0.8, 1972.0], ["met5", 2330.8, 1972.0],
 ]

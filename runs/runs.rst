@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow
+corner (ss, 1.60 V, 100 C) for setup and the fast corner (ff, 1.95 V,
+-40 C) for hold, with the flow's estimated parasitics and ideal clocks
+before the clock tree. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - fde3e49
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 692,513 after scan
+     - trial synthesis, ``NUM_BASIS``
+   * - 2
+     - 1635321 (RTL), flow before 3dc9b02
+     - detailed placement
+     - -2.93
+     - -3,643
+     - +0.10
+     - not routed
+     - not routed
+     - 692,513 after scan
+     - first placement
+   * - 3
+     - 3dc9b02
+     - detailed placement
+     - +0.06
+     - 0
+     - +0.10
+     - not routed
+     - not routed
+     - 618,427 after scan
+     - full-adder cells
+   * - 4
+     - see record
+     - detailed placement
+     - +0.88
+     - 0
+     - +0.10
+     - not routed
+     - not routed
+     - 618,427 after scan
+     - spine sized for 46%

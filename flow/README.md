@@ -13,6 +13,8 @@ You start a full build with `make`. Each stage runs again only when the content 
 | `floorplan` | outline, macros, pins, blockages, scan flops, taps and power grid |
 | `global_place` | global placement, scan stitching, then the placement gate |
 | `place` | repair and detailed placement, then the placement gate |
+| `cts` | clock tree and timing repair |
+| `global_route`, `route`, `finish` | global routing, detailed routing and fill, final reports and GDS |
 | `check_floorplan` | the floorplan and scan check on the placed design |
 | `test_check_place` | the placement gate on a damaged database, which it must reject |
 | `test_check_floorplan` | the floorplan check on a turned bank, which it must reject |
@@ -33,6 +35,7 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | global placement | `scan_stitch.tcl` | eight chains by location (`POST_GLOBAL_PLACE_TCL`) |
 | placement repair | `resize_setup.tcl` | a fanout limit of 24, so that large nets get buffer trees |
 | detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, and new buffers on the supply nets |
+| clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin |
 | clock tree | `post_cts.tcl` | SDC read again with the tree built, timing repair |
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
@@ -49,11 +52,11 @@ where A is the scan-replaced cell area and P the placeable area with a 966.4 um 
 
 | Item | Value |
 |---|---|
-| scan-replaced cell area A | 692,513 um2 |
-| spine | 966.4 um |
-| die | 2412.6 x 1977.9 um (4.77 mm2), 1.22:1 |
+| scan-replaced cell area A | 618,427 um2 |
+| spine | 885.4 um |
+| die | 2331.6 x 1977.9 um (4.61 mm2), 1.18:1 |
 | core | one row in from the die on each side |
-| placeable area | about 1.505 mm2 |
+| placeable area | about 1.344 mm2 |
 
 The core stands one row in from the die, so that the met1 rails stop short of the edge and only the met5 straps become supply pins.
 

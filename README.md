@@ -1,0 +1,55 @@
+# Hawea-RSP
+
+Hawea-RSP is the dual-polarization moment processor of a weather radar receiver. It takes the H and V pulse series of one range gate at a time from the data mover, removes ground clutter with a regression filter whose order is chosen for each gate, forms the lag-zero, lag-one and cross autocorrelations, and returns reflectivity, velocity, spectrum width, ZDR, rhoHV and PhiDP as one 128-bit record. The block is laid out flat on sky130hd at 75 MHz with ten SRAM macros, and the same RTL is synthesized for IHP SG13G2 as the reference netlist.
+
+![Placed block: H banks west, V banks east, basis table and clutter map in the logic spine](runs/placement.png)
+
+The block is **not signed off**. It is placed, with every path meeting the slow corner before the clock tree, but not yet routed. The clock trees, routing, the GDS, the whole `signoff` run and the netlist comparisons are still to come, and `signoff/pending` lists each check that is open.
+
+## Targets and results
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | +0.88 ns worst slack, 0 TNS, after detailed placement with ideal clocks | run 4 |
+| hold at ff, 1.95 V, -40 C | met | +0.10 ns after detailed placement, ideal clocks | run 4 |
+| cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload`, commit 3dc9b02 |
+| cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
+| cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |
+| starting utilization | 46% | 46.0% with an 885.4 um spine | run 4 |
+| aspect ratio | at most 1.5:1 | 1.18:1 (2,331.6 x 1,977.9 um) | `flow/outline.mk` |
+| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch | run 4 |
+| line and branch coverage | 90% | 99.65% and 99.61% | `signoff --only coverage`, commit 3dc9b02 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
+| IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
+| static IR drop | under 3% per rail | not yet run (no routed block) | |
+| port traces, IHP against sky130 | identical | not yet run (no routed netlist) | |
+
+The SRAM timing rests on the macros' typical-corner Liberty, the only view that the kit ships, derated by 10%, so every slack above that involves an SRAM is an estimate.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
+| `model/` | bit-exact reference model |
+| `tb/`, `tests/` | self-checking testbench, its case generator and the generated cases |
+| `constraints/` | SDC for the flow and for the `func` and `shift` modes |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks, IHP synthesis |
+| `scripts/` | own checks: floorplan, four-state reset simulation, CI sequence, layout picture |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `doc/` | the plan, the interface specification, unit notes, verification, design review, integration notes |
+| `runs/` | run table and records |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off of record), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3, and the sky130A and ihp-sg13g2 kits under `$PDK_ROOT`. No other package is fetched.
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` calls it. It runs `signoff run signoff/hawea_rsp.toml --only lock,design,bench,mutants,coverage`, the Icarus reset check and its self-test, the IHP synthesis with its setup check, self-test and `signoff --early`, the sky130 flow through detailed placement with its placement gate and self-test, `signoff --early` on the placed database, and the floorplan check and its self-test. It ends with a line `N passed, N failed`.
+
+`make` builds the flow through placement; `make cts`, `make route` and `make finish` continue it. Each stage runs again only when the content of its inputs changes.
