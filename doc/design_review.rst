@@ -8,7 +8,8 @@ they could show. A second reading of the plan against the requirements
 added rows 11 to 13. Every row below has its failing case, the fix that
 the plan and the specification now carry, and the test or run that
 covers it. Run names are those of the top-level testbench (for example
-``test=dwell``) or of the run records.
+``test=dwell``) or of the run records. A cover that is not yet run says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ covers it. Run names are those of the top-level testbench (for example
      - high
      - Utilization is measured over the placeable area, and the spine is
        widened to about 740 um and sized from the first synthesis.
-     - floorplan check, placement run record
+     - floorplan check at 46.0% (run 4)
    * - 4
      - The basis table and clutter map stacked at the spine's south end
        leave about 130 tracks for about 220 signals where channel A meets
@@ -55,7 +56,7 @@ covers it. Run names are those of the top-level testbench (for example
      - high
      - The map sits below channel A and the table level with row 3, each
        with corridors of at least 110 um.
-     - floorplan check, global route run record
+     - floorplan check (run 4); global route not yet run
    * - 5
      - Pass 2 starts with the previous-residual register holding the
        last residual of pass 1, and pass 1 with the previous gate's.
@@ -79,7 +80,8 @@ covers it. Run names are those of the top-level testbench (for example
      - medium
      - Each ``scan_out`` is the AND of ``test_mode`` and its chain's end
        in the RTL.
-     - every testbench run checks ``scan_out``, port-trace comparison
+     - every testbench run checks ``scan_out``; port-trace comparison
+       not yet written
    * - 8
      - A ``clk_cfg`` edge can coincide with a ``clk_core`` edge, so two
        netlists with other delays capture a request one core cycle apart.
@@ -87,7 +89,8 @@ covers it. Run names are those of the top-level testbench (for example
      - The testbench places ``clk_cfg`` edges half a core period from
        ``clk_core`` edges, and both netlists are simulated without
        delays.
-     - port-trace comparison, ``test=workload``
+     - ``test=workload`` places the edges; port-trace comparison not
+       yet written
    * - 9
      - The write controls of every bank face the outer gaps, so a write
        to the west bank of row 1 would run 700 um along the north
@@ -95,14 +98,14 @@ covers it. Run names are those of the top-level testbench (for example
      - medium
      - Each column has one shared write bus in its 40 um outer gap with a
        chip select for each bank.
-     - floorplan check, global route run record
+     - floorplan check (run 4); global route not yet run
    * - 10
      - 101 west-edge pins and 47 write signals of row 4 need 148 routes
        through a 50 um north channel that holds about 147.
      - medium
      - The north channel is 100 um tall and the west-edge pins take the
        northern 200 um of that edge.
-     - floorplan check, global route run record
+     - floorplan check (run 4); global route not yet run
    * - 11
      - ``rst_cfg_n`` falls just before a ``clk_core`` edge while a core
        write is under way and clears core flops asynchronously, so some

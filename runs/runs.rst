@@ -50,7 +50,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - 618,427 after scan
      - full-adder cells
    * - 4
-     - see record
+     - fdb7ca4
      - detailed placement
      - +0.88
      - 0

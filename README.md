@@ -10,14 +10,14 @@ The block is **not signed off**. It is placed, with every path meeting the slow 
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | +0.88 ns worst slack, 0 TNS, after detailed placement with ideal clocks | run 4 |
-| hold at ff, 1.95 V, -40 C | met | +0.10 ns after detailed placement, ideal clocks | run 4 |
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | +0.88 ns worst slack, 0 TNS, after detailed placement with ideal clocks | run 4, commit fdb7ca4 |
+| hold at ff, 1.95 V, -40 C | met | +0.10 ns after detailed placement, ideal clocks | run 4, commit fdb7ca4 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload`, commit 3dc9b02 |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
 | cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |
-| starting utilization | 46% | 46.0% with an 885.4 um spine | run 4 |
+| starting utilization | 46% | 46.0% with an 885.4 um spine | run 4, commit fdb7ca4 |
 | aspect ratio | at most 1.5:1 | 1.18:1 (2,331.6 x 1,977.9 um) | `flow/outline.mk` |
-| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch | run 4 |
+| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch | run 4, commit fdb7ca4 |
 | line and branch coverage | 90% | 99.65% and 99.61% | `signoff --only coverage`, commit 3dc9b02 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
 | IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
