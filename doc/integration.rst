@@ -9,8 +9,9 @@ The interface specification gives the exact behaviour at every port.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff/``.
+The views below come from the routed block. The block is placed but not
+yet routed, so none of them exists yet, and the make target that will
+collect them is not written.
 
 .. list-table::
    :header-rows: 1
