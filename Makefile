@@ -102,6 +102,7 @@ test_check_place:
 -include flow/ihp.mk
 -include flow/xprop.mk
 -include flow/picture.mk
+-include flow/scan_shift.mk
 
 .PHONY: ci
 

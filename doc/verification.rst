@@ -116,7 +116,12 @@ Own checks
    * - floorplan and scan targets
      - ``make check_floorplan``
      - ``make test_check_floorplan``, a turned bank
+   * - scan shift through all eight chains of the placed netlist, each
+       chain's delay equal to its length and every bit matched
+     - ``make scan-shift``
+     - ``make scan-shift-selftest``, a netlist with a broken chain 3
 
-Not yet run: gate-level simulation of the netlists, the scan shift
-simulation through every chain, and the port-trace comparison between
-the IHP and sky130 netlists. They need the routed netlist.
+The scan shift simulation has so far run on the placed netlist, before
+the clock tree. Not yet run: gate-level simulation of the final netlist
+and the port-trace comparison between the IHP and sky130 netlists. They
+need the routed netlist.

@@ -54,6 +54,8 @@ else
 fi
 run_step floorplan make --no-print-directory check_floorplan
 run_step floorplan-selftest make --no-print-directory test_check_floorplan
+run_step scan-shift make --no-print-directory scan-shift SCAN_SHIFT_CPUS=0-3
+run_step scan-shift-selftest make --no-print-directory scan-shift-selftest SCAN_SHIFT_CPUS=0-3
 
 wait "$rtl_job" "$ihp_job"
 
@@ -61,7 +63,7 @@ wait "$rtl_job" "$ihp_job"
 passed=0
 failed=0
 for name in rtl xprop xprop-selftest ihp-sta ihp-sta-fails ihp-early \
-    place place-selftest early floorplan floorplan-selftest; do
+    place place-selftest early floorplan floorplan-selftest scan-shift scan-shift-selftest; do
   if [ "$(cat "$log/$name.status" 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else

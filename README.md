@@ -17,7 +17,7 @@ The block is **not signed off**. It is placed, with every path meeting the slow 
 | cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |
 | starting utilization | 46% | 46.0% with an 885.4 um spine | run 4, commit fdb7ca4 |
 | aspect ratio | at most 1.5:1 | 1.18:1 (2,331.6 x 1,977.9 um) | `flow/outline.mk` |
-| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch | run 4, commit fdb7ca4 |
+| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist | run 4, commit fdb7ca4 |
 | line and branch coverage | 90% | 99.65% and 99.61% | `signoff --only coverage`, commit 3dc9b02 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
 | IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
@@ -50,6 +50,6 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 make ci
 ```
 
-`.ci/run` calls it. It runs `signoff run signoff/hawea_rsp.toml --only lock,design,bench,mutants,coverage`, the Icarus reset check and its self-test, the IHP synthesis with its setup check, self-test and `signoff --early`, the sky130 flow through detailed placement with its placement gate and self-test, `signoff --early` on the placed database, and the floorplan check and its self-test. It ends with a line `N passed, N failed`.
+`.ci/run` calls it. It runs `signoff run signoff/hawea_rsp.toml --only lock,design,bench,mutants,coverage`, the Icarus reset check and its self-test, the IHP synthesis with its setup check, self-test and `signoff --early`, the sky130 flow through detailed placement with its placement gate and self-test, `signoff --early` on the placed database, the floorplan check, and the scan shift simulation, each with its self-test. It ends with a line `N passed, N failed`.
 
 `make` builds the flow through placement; `make cts`, `make route` and `make finish` continue it. Each stage runs again only when the content of its inputs changes.

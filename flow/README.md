@@ -18,6 +18,8 @@ You start a full build with `make`. Each stage runs again only when the content 
 | `check_floorplan` | the floorplan and scan check on the placed design |
 | `test_check_place` | the placement gate on a damaged database, which it must reject |
 | `test_check_floorplan` | the floorplan check on a turned bank, which it must reject |
+| `scan-shift`, `scan-shift-selftest` | shift a pattern through all eight chains of the placed netlist, and see a broken chain rejected |
+| `picture` | draw the placed block into `runs/placement.png` |
 | `all` | `place` and `check_floorplan` (the default) |
 
 Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name` keeps a separate build of the same sources.
