@@ -11,6 +11,9 @@ export TMPDIR := /tmp
 
 ORFS := taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+# Call the flow's do- targets only. Its other targets judge file dates, and
+# a newer view file once made one rebuild synthesis and overwrite the
+# floorplan's rewritten SDC.
 STAGE := flow/stage.sh
 SYNTH_INPUTS = $$(flow/orfs_vars.sh VERILOG_FILES SDC_FILE LIB_FILES DONT_USE_CELLS SYNTH_ARGS \
   SYNTH_HIERARCHICAL SYNTH_HDL_FRONTEND ABC_AREA ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS)
@@ -36,7 +39,8 @@ floorplan: synth
 	  flow/scan_replace.tcl flow/floorplan_sdc.tcl flow/tapcell.tcl flow/pdn.tcl -- \
 	  sh -c '$(ORFS) clean_floorplan && $(ORFS) do-2_1_floorplan && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan_sdc.tcl RUN_LOG_NAME_STEM=2_1_floorplan_sdc && \
-	    $(ORFS) floorplan'
+	    $(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan \
+	      do-2_floorplan.sdc'
 
 # global placement and scan stitching
 global_place: floorplan
@@ -54,23 +58,23 @@ place: global_place
 # clock tree and timing repair
 cts: place
 	@$(STAGE) cts $(KEYS) $(KEYS)/place.key flow/config.mk flow/cts_setup.tcl flow/legalize_setup.tcl \
-	  flow/post_cts.tcl -- \
-	  sh -c '$(ORFS) clean_cts && $(ORFS) cts'
+	  flow/post_cts.tcl flow/cts_macros.tcl -- \
+	  sh -c '$(ORFS) clean_cts && $(ORFS) do-cts'
 
 # global routing with its repair
 global_route: cts
 	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl -- \
-	  sh -c '$(ORFS) clean_route && $(ORFS) grt'
+	  sh -c '$(ORFS) clean_route && $(ORFS) do-grt'
 
 # detailed routing and fill cells
 route: global_route
 	@$(STAGE) route $(KEYS) $(KEYS)/global_route.key flow/config.mk -- \
-	  $(ORFS) route
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # fill, reports and GDS
 finish: route
 	@$(STAGE) finish $(KEYS) $(KEYS)/route.key flow/config.mk -- \
-	  sh -c '$(ORFS) clean_finish && $(ORFS) finish'
+	  sh -c '$(ORFS) clean_finish && $(ORFS) do-finish do-gds'
 
 # floorplan and scan targets on the placed design
 check_floorplan: place
@@ -103,9 +107,17 @@ test_check_place:
 -include flow/xprop.mk
 -include flow/picture.mk
 -include flow/scan_shift.mk
+-include flow/clocks.mk
+-include flow/port_traces.mk
 
 .PHONY: ci
 
 # the checks of every landing (.ci/run)
 ci:
 	@scripts/ci.sh
+
+.PHONY: signoff
+
+# the whole sign-off of the routed block, the reference netlist and the own scripts
+signoff: finish
+	@scripts/signoff.sh

@@ -5,7 +5,7 @@ The first architecture plan was reviewed before any design work by
 readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported faults that
 they could show. A second reading of the plan against the requirements
-added rows 11 to 13. Every row below has its failing case, the fix that
+added rows 11 to 13, and the first global route added row 14. Every row below has its failing case, the fix that
 the plan and the specification now carry, and the test or run that
 covers it. Run names are those of the top-level testbench (for example
 ``test=dwell``) or of the run records. A cover that is not yet run says
@@ -54,9 +54,9 @@ so.
        leave about 130 tracks for about 220 signals where channel A meets
        the spine.
      - high
-     - The map sits below channel A and the table level with row 3, each
-       with corridors of at least 110 um.
-     - floorplan check (run 4); global route not yet run
+     - The map sits below channel A, and each table leaves corridors of
+       at least 110 um. Row 14 later moved the basis table.
+     - floorplan check (run 4); global route (run 7)
    * - 5
      - Pass 2 starts with the previous-residual register holding the
        last residual of pass 1, and pass 1 with the previous gate's.
@@ -135,3 +135,19 @@ so.
        the next ``in_gate``. The specification and the integration notes
        say so.
      - ``test=reset_core``
+   * - 14
+     - With the basis table level with row 3, the spine is blocked on
+       met1 to met4 over 480 of its 885 um at that height, while the
+       engine in the north half and the filter and ring reads in the south
+       half exchange thousands of signals. Global routing ended with
+       4,490 overflowing gcells over the table, its corridors and the
+       row 3 banks. Centred over the clutter map at the south end, the
+       table split the filter between two corridors, and 1,735 gcells
+       overflowed over both macros.
+     - high
+     - The clutter map and the basis table stand at the spine's south end
+       against a 40 um alley beside the west column, with an 80 um
+       channel between them level with channel A for both macros' port 0
+       pins. East of them one corridor of 360 um joins the open spine
+       north of row 2.
+     - global route (runs 5, 6 and 7), floorplan check

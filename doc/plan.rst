@@ -225,11 +225,18 @@ rest of each channel and gap is kept free of cells by a placement
 blockage.
 
 The spine holds, from the north edge down, ingest and the record
-output, the engine, the basis table and the clutter map. The clutter
-map sits at the south end below channel A. The basis table sits level
-with row 3 between channels B and C, with the filter around it. Both
-leave corridors of at least 110 um on each side for the read data of
-channels A and C. The west-edge pins take the northern 200 um of that
+output, the engine and the filter, and at its south end the basis
+table over the clutter map. Both macros stand against a 40 um alley
+beside the west column, which keeps the read-address pins of banks 0
+and 1 and the table's port 1 address pins reachable. The map sits flush
+with the core's south edge below channel A and is turned R180, so that
+the pins of the one port it uses face up and east. The table (MY)
+stands 80 um above it, so that the channel between them lies level with
+channel A and takes both macros' port 0 pins, and its port 1 read pins
+face the filter. East of the two macros one corridor of 360 um carries
+the read data of channel A to the spine. The table once sat level with
+row 3, and then centred over the map, and global routing overflowed
+both times (design review, row 14). The west-edge pins take the northern 200 um of that
 edge and enter through the north channel, which is 100 um tall.
 
 .. list-table:: Planned sizes (um)

@@ -30,3 +30,17 @@ foreach port {clk_core clk_cfg} {
   utl::info FLW 950 "$port drives [llength [$tree getITerms]] pins through ${port}_root"
 }
 global_connect
+
+# Take the SRAM clock pins off the tree until it is built. The tree builder
+# puts them on one macro tree with the 128 clock gates and balances that
+# tree badly (8.2 ns to bank 0 at the slow corner). cts_macros.tcl hangs each
+# pin on the nearest leaf of the register tree once the tree is built.
+set ::cts_macro_clocks {}
+foreach iterm [[$block findNet clk_core_tree] getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lappend ::cts_macro_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  $iterm disconnect
+}
+utl::info FLW 951 "[llength $::cts_macro_clocks] SRAM clock pins held off the tree"

@@ -14,6 +14,8 @@ set south_channel 30.0
 set row_channels {60.0 40.0 60.0}
 set north_channel 100.0
 set corridor_min 110.0
+set table_channel 80.0
+set table_alley 40.0
 set band_rows 5
 set row_height 2.72
 
@@ -117,31 +119,40 @@ for {set row 0} {$row < 4} {incr row} {
   place_at $bank([expr {$row + 4}]) $east_x $y [lindex $east_orient $row]
 }
 
-# Put the clutter map flush with the core's south edge, because a sliver of
-# rows beneath it would get no taps. It stays below channel A.
+# Stack the clutter map and the basis table at the spine's south end, west
+# of one wide corridor. Level with row 3 the table cut the spine in two, and
+# centred over the map it split the filter between two corridors; global
+# routing overflowed both times (design review, row 14). A narrow alley
+# against the west column keeps the banks' read-address pins reachable.
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set stack_x [expr {$spine_x + $table_alley}]
+
+# Put the map flush with the core's south edge, because a sliver of rows
+# beneath it would get no taps. R180 turns the pins of the one port it uses
+# to the channel above it and to the corridor.
 set map_width [expr {[[$map getMaster] getWidth] / double($dbu)}]
 set map_height [expr {[[$map getMaster] getHeight] / double($dbu)}]
-set map_x [snap_grid [expr {$spine_x + ($spine_width - $map_width) / 2.0}]]
-place_at $map $map_x $core_bottom R0
+set map_x [snap_grid $stack_x]
+place_at $map $map_x $core_bottom R180
 if {$core_bottom + $map_height > [lindex $row_top 0] + 0.01} {
   utl::error FLW 908 "clutter map reaches above channel A"
 }
 
-# basis table level with row 3
+# Put the table over it, MY, so that port 0 faces the channel and the
+# corridor and port 1 the filter above.
 set table_width [expr {[[$table getMaster] getWidth] / double($dbu)}]
 set table_height [expr {[[$table getMaster] getHeight] / double($dbu)}]
-set table_x [snap_grid [expr {$spine_x + ($spine_width - $table_width) / 2.0}]]
-set row3_middle [expr {([lindex $row_bottom 2] + [lindex $row_top 2]) / 2.0}]
-set table_top [snap_top [expr {$row3_middle + $table_height / 2.0 - 3.45}]]
-place_at $table $table_x [expr {$table_top - $table_height}] R0
+set table_x [snap_grid $stack_x]
+set table_top [snap_top [expr {$core_bottom + $map_height + $table_channel + $table_height}]]
+place_at $table $table_x [expr {$table_top - $table_height}] MY
+if {$table_top > [lindex $row_top 1] + 0.01} {
+  utl::error FLW 914 "basis table reaches above row 2"
+}
 
-# check the corridors beside the tables
-foreach inst [list $map $table] width [list $map_width $table_width] x [list $map_x $table_x] {
-  set corridor [expr {min($x - $spine_x, $east_x - $x - $width) - $halo}]
-  if {$corridor < $corridor_min} {
-    utl::error FLW 909 "corridor beside [$inst getName] is $corridor um"
-  }
+# check the corridor east of the stack
+set corridor [expr {$east_x - $table_x - $table_width - $halo}]
+if {$corridor < $corridor_min} {
+  utl::error FLW 909 "corridor beside the tables is $corridor um"
 }
 
 # read-register bands in channels A and C, over the read data pins
@@ -206,6 +217,8 @@ foreach column_x [list $west_x $east_x] {
     }
   }
 }
+# Block the alley beside the stack softly, like the channels.
+soft_blockage $spine_x 0 $stack_x $table_top
 utl::info FLW 910 "rows at [join [lmap y $row_bottom {format %.3f $y}] { }] um"
 foreach band $bands {
   utl::info FLW 913 [format "read-register band %.2f %.2f %.2f %.2f" {*}$band]

@@ -59,3 +59,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - not routed
      - 618,427 after scan
      - spine sized for 46%
+   * - 5
+     - fb17817
+     - global route, stopped
+     - +0.02 after the tree
+     - 0
+     - +0.14
+     - 4,490 gcells
+     - not routed
+     - 618,427 after scan
+     - table level with row 3
+   * - 6
+     - this record's commit, clock-tree hooks of fb17817
+     - global route, stopped
+     - +0.11 after the tree
+     - 0
+     - +0.15
+     - 1,735 gcells
+     - not routed
+     - 618,427 after scan
+     - table centred over the map

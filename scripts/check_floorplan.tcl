@@ -119,21 +119,30 @@ foreach inst [concat $banks $table $map] {
 
 # tables in the spine
 set row1_top [to_um [[$bank(0) getBBox] yMax]]
-set row3_box [$bank(2) getBBox]
 set map_box [$map getBBox]
 set table_box [$table getBBox]
+if {[$map getOrient] != "R180" || [$table getOrient] != "MY"} {
+  fault "clutter map is [$map getOrient] and basis table [$table getOrient], plan has R180 and MY"
+}
 if {[to_um [$map_box yMax]] > $row1_top + 0.01} {
   fault "clutter map reaches above channel A"
 }
-if {[$table_box yMin] < [$row3_box yMin] || [$table_box yMax] > [$row3_box yMax]} {
-  fault "basis table is not level with row 3"
+set table_channel [expr {[to_um [$table_box yMin]] - [to_um [$map_box yMax]]}]
+if {$table_channel < 80.0 - 0.01 || $table_channel > 80.0 + 6.9} {
+  fault "channel between the clutter map and the basis table is [format %.2f $table_channel] um, plan 80 um"
+}
+if {[$table_box yMax] > [[$bank(1) getBBox] yMax]} {
+  fault "basis table reaches above row 2"
 }
 foreach inst [list $map $table] {
   set box [$inst getBBox]
-  set west_corridor [expr {[to_um [$box xMin]] - $spine_x - $halo}]
-  set east_corridor [expr {$east_x - [to_um [$box xMax]] - $halo}]
-  if {min($west_corridor, $east_corridor) < $corridor_min} {
-    fault "corridors beside [$inst getName] are [format %.1f $west_corridor] and [format %.1f $east_corridor] um"
+  set alley [expr {[to_um [$box xMin]] - $spine_x}]
+  set corridor [expr {$east_x - [to_um [$box xMax]] - $halo}]
+  if {abs($alley - 40.0) > 0.01} {
+    fault "alley west of [$inst getName] is [format %.2f $alley] um, plan 40 um"
+  }
+  if {$corridor < $corridor_min} {
+    fault "corridor east of [$inst getName] is [format %.1f $corridor] um"
   }
 }
 

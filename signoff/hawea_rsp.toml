@@ -134,155 +134,156 @@ reason = "scan flops replace plain ones after the floorplan, and the chains are 
 # IR drop feed
 # A ring around the block feeds both ends of every met5 strap. The straps run
 # the full width of a 2331.6 x 1977.9 um die at a 27.2 um pitch, VDD centered
-# at y = 27.2 + 27.2 k (k = 0 to 71) and VSS at y = 13.6 + 27.2 k (k = 0 to 72),
-# and are fed at x = 0.8 and x = 2330.8.
+# at y = 29.92 + 27.2 k (k = 0 to 71) and VSS at y = 16.32 + 27.2 k (k = 0 to 72),
+# as the power grid script builds them from the core edge at y = 2.72, and are
+# fed at x = 0.8 and x = 2330.8.
 [power]
 sources.VDD = [
-  ["met5", 0.8, 27.2], ["met5", 2330.8, 27.2],
-  ["met5", 0.8, 54.4], ["met5", 2330.8, 54.4],
-  ["met5", 0.8, 81.6], ["met5", 2330.8, 81.6],
-  ["met5", 0.8, 108.8], ["met5", 2330.8, 108.8],
-  ["met5", 0.8, 136.0], ["met5", 2330.8, 136.0],
-  ["met5", 0.8, 163.2], ["met5", 2330.8, 163.2],
-  ["met5", 0.8, 190.4], ["met5", 2330.8, 190.4],
-  ["met5", 0.8, 217.6], ["met5", 2330.8, 217.6],
-  ["met5", 0.8, 244.8], ["met5", 2330.8, 244.8],
-  ["met5", 0.8, 272.0], ["met5", 2330.8, 272.0],
-  ["met5", 0.8, 299.2], ["met5", 2330.8, 299.2],
-  ["met5", 0.8, 326.4], ["met5", 2330.8, 326.4],
-  ["met5", 0.8, 353.6], ["met5", 2330.8, 353.6],
-  ["met5", 0.8, 380.8], ["met5", 2330.8, 380.8],
-  ["met5", 0.8, 408.0], ["met5", 2330.8, 408.0],
-  ["met5", 0.8, 435.2], ["met5", 2330.8, 435.2],
-  ["met5", 0.8, 462.4], ["met5", 2330.8, 462.4],
-  ["met5", 0.8, 489.6], ["met5", 2330.8, 489.6],
-  ["met5", 0.8, 516.8], ["met5", 2330.8, 516.8],
-  ["met5", 0.8, 544.0], ["met5", 2330.8, 544.0],
-  ["met5", 0.8, 571.2], ["met5", 2330.8, 571.2],
-  ["met5", 0.8, 598.4], ["met5", 2330.8, 598.4],
-  ["met5", 0.8, 625.6], ["met5", 2330.8, 625.6],
-  ["met5", 0.8, 652.8], ["met5", 2330.8, 652.8],
-  ["met5", 0.8, 680.0], ["met5", 2330.8, 680.0],
-  ["met5", 0.8, 707.2], ["met5", 2330.8, 707.2],
-  ["met5", 0.8, 734.4], ["met5", 2330.8, 734.4],
-  ["met5", 0.8, 761.6], ["met5", 2330.8, 761.6],
-  ["met5", 0.8, 788.8], ["met5", 2330.8, 788.8],
-  ["met5", 0.8, 816.0], ["met5", 2330.8, 816.0],
-  ["met5", 0.8, 843.2], ["met5", 2330.8, 843.2],
-  ["met5", 0.8, 870.4], ["met5", 2330.8, 870.4],
-  ["met5", 0.8, 897.6], ["met5", 2330.8, 897.6],
-  ["met5", 0.8, 924.8], ["met5", 2330.8, 924.8],
-  ["met5", 0.8, 952.0], ["met5", 2330.8, 952.0],
-  ["met5", 0.8, 979.2], ["met5", 2330.8, 979.2],
-  ["met5", 0.8, 1006.4], ["met5", 2330.8, 1006.4],
-  ["met5", 0.8, 1033.6], ["met5", 2330.8, 1033.6],
-  ["met5", 0.8, 1060.8], ["met5", 2330.8, 1060.8],
-  ["met5", 0.8, 1088.0], ["met5", 2330.8, 1088.0],
-  ["met5", 0.8, 1115.2], ["met5", 2330.8, 1115.2],
-  ["met5", 0.8, 1142.4], ["met5", 2330.8, 1142.4],
-  ["met5", 0.8, 1169.6], ["met5", 2330.8, 1169.6],
-  ["met5", 0.8, 1196.8], ["met5", 2330.8, 1196.8],
-  ["met5", 0.8, 1224.0], ["met5", 2330.8, 1224.0],
-  ["met5", 0.8, 1251.2], ["met5", 2330.8, 1251.2],
-  ["met5", 0.8, 1278.4], ["met5", 2330.8, 1278.4],
-  ["met5", 0.8, 1305.6], ["met5", 2330.8, 1305.6],
-  ["met5", 0.8, 1332.8], ["met5", 2330.8, 1332.8],
-  ["met5", 0.8, 1360.0], ["met5", 2330.8, 1360.0],
-  ["met5", 0.8, 1387.2], ["met5", 2330.8, 1387.2],
-  ["met5", 0.8, 1414.4], ["met5", 2330.8, 1414.4],
-  ["met5", 0.8, 1441.6], ["met5", 2330.8, 1441.6],
-  ["met5", 0.8, 1468.8], ["met5", 2330.8, 1468.8],
-  ["met5", 0.8, 1496.0], ["met5", 2330.8, 1496.0],
-  ["met5", 0.8, 1523.2], ["met5", 2330.8, 1523.2],
-  ["met5", 0.8, 1550.4], ["met5", 2330.8, 1550.4],
-  ["met5", 0.8, 1577.6], ["met5", 2330.8, 1577.6],
-  ["met5", 0.8, 1604.8], ["met5", 2330.8, 1604.8],
-  ["met5", 0.8, 1632.0], ["met5", 2330.8, 1632.0],
-  ["met5", 0.8, 1659.2], ["met5", 2330.8, 1659.2],
-  ["met5", 0.8, 1686.4], ["met5", 2330.8, 1686.4],
-  ["met5", 0.8, 1713.6], ["met5", 2330.8, 1713.6],
-  ["met5", 0.8, 1740.8], ["met5", 2330.8, 1740.8],
-  ["met5", 0.8, 1768.0], ["met5", 2330.8, 1768.0],
-  ["met5", 0.8, 1795.2], ["met5", 2330.8, 1795.2],
-  ["met5", 0.8, 1822.4], ["met5", 2330.8, 1822.4],
-  ["met5", 0.8, 1849.6], ["met5", 2330.8, 1849.6],
-  ["met5", 0.8, 1876.8], ["met5", 2330.8, 1876.8],
-  ["met5", 0.8, 1904.0], ["met5", 2330.8, 1904.0],
-  ["met5", 0.8, 1931.2], ["met5", 2330.8, 1931.2],
-  ["met5", 0.8, 1958.4], ["met5", 2330.8, 1958.4],
+  ["met5", 0.8, 29.92], ["met5", 2330.8, 29.92],
+  ["met5", 0.8, 57.12], ["met5", 2330.8, 57.12],
+  ["met5", 0.8, 84.32], ["met5", 2330.8, 84.32],
+  ["met5", 0.8, 111.52], ["met5", 2330.8, 111.52],
+  ["met5", 0.8, 138.72], ["met5", 2330.8, 138.72],
+  ["met5", 0.8, 165.92], ["met5", 2330.8, 165.92],
+  ["met5", 0.8, 193.12], ["met5", 2330.8, 193.12],
+  ["met5", 0.8, 220.32], ["met5", 2330.8, 220.32],
+  ["met5", 0.8, 247.52], ["met5", 2330.8, 247.52],
+  ["met5", 0.8, 274.72], ["met5", 2330.8, 274.72],
+  ["met5", 0.8, 301.92], ["met5", 2330.8, 301.92],
+  ["met5", 0.8, 329.12], ["met5", 2330.8, 329.12],
+  ["met5", 0.8, 356.32], ["met5", 2330.8, 356.32],
+  ["met5", 0.8, 383.52], ["met5", 2330.8, 383.52],
+  ["met5", 0.8, 410.72], ["met5", 2330.8, 410.72],
+  ["met5", 0.8, 437.92], ["met5", 2330.8, 437.92],
+  ["met5", 0.8, 465.12], ["met5", 2330.8, 465.12],
+  ["met5", 0.8, 492.32], ["met5", 2330.8, 492.32],
+  ["met5", 0.8, 519.52], ["met5", 2330.8, 519.52],
+  ["met5", 0.8, 546.72], ["met5", 2330.8, 546.72],
+  ["met5", 0.8, 573.92], ["met5", 2330.8, 573.92],
+  ["met5", 0.8, 601.12], ["met5", 2330.8, 601.12],
+  ["met5", 0.8, 628.32], ["met5", 2330.8, 628.32],
+  ["met5", 0.8, 655.52], ["met5", 2330.8, 655.52],
+  ["met5", 0.8, 682.72], ["met5", 2330.8, 682.72],
+  ["met5", 0.8, 709.92], ["met5", 2330.8, 709.92],
+  ["met5", 0.8, 737.12], ["met5", 2330.8, 737.12],
+  ["met5", 0.8, 764.32], ["met5", 2330.8, 764.32],
+  ["met5", 0.8, 791.52], ["met5", 2330.8, 791.52],
+  ["met5", 0.8, 818.72], ["met5", 2330.8, 818.72],
+  ["met5", 0.8, 845.92], ["met5", 2330.8, 845.92],
+  ["met5", 0.8, 873.12], ["met5", 2330.8, 873.12],
+  ["met5", 0.8, 900.32], ["met5", 2330.8, 900.32],
+  ["met5", 0.8, 927.52], ["met5", 2330.8, 927.52],
+  ["met5", 0.8, 954.72], ["met5", 2330.8, 954.72],
+  ["met5", 0.8, 981.92], ["met5", 2330.8, 981.92],
+  ["met5", 0.8, 1009.12], ["met5", 2330.8, 1009.12],
+  ["met5", 0.8, 1036.32], ["met5", 2330.8, 1036.32],
+  ["met5", 0.8, 1063.52], ["met5", 2330.8, 1063.52],
+  ["met5", 0.8, 1090.72], ["met5", 2330.8, 1090.72],
+  ["met5", 0.8, 1117.92], ["met5", 2330.8, 1117.92],
+  ["met5", 0.8, 1145.12], ["met5", 2330.8, 1145.12],
+  ["met5", 0.8, 1172.32], ["met5", 2330.8, 1172.32],
+  ["met5", 0.8, 1199.52], ["met5", 2330.8, 1199.52],
+  ["met5", 0.8, 1226.72], ["met5", 2330.8, 1226.72],
+  ["met5", 0.8, 1253.92], ["met5", 2330.8, 1253.92],
+  ["met5", 0.8, 1281.12], ["met5", 2330.8, 1281.12],
+  ["met5", 0.8, 1308.32], ["met5", 2330.8, 1308.32],
+  ["met5", 0.8, 1335.52], ["met5", 2330.8, 1335.52],
+  ["met5", 0.8, 1362.72], ["met5", 2330.8, 1362.72],
+  ["met5", 0.8, 1389.92], ["met5", 2330.8, 1389.92],
+  ["met5", 0.8, 1417.12], ["met5", 2330.8, 1417.12],
+  ["met5", 0.8, 1444.32], ["met5", 2330.8, 1444.32],
+  ["met5", 0.8, 1471.52], ["met5", 2330.8, 1471.52],
+  ["met5", 0.8, 1498.72], ["met5", 2330.8, 1498.72],
+  ["met5", 0.8, 1525.92], ["met5", 2330.8, 1525.92],
+  ["met5", 0.8, 1553.12], ["met5", 2330.8, 1553.12],
+  ["met5", 0.8, 1580.32], ["met5", 2330.8, 1580.32],
+  ["met5", 0.8, 1607.52], ["met5", 2330.8, 1607.52],
+  ["met5", 0.8, 1634.72], ["met5", 2330.8, 1634.72],
+  ["met5", 0.8, 1661.92], ["met5", 2330.8, 1661.92],
+  ["met5", 0.8, 1689.12], ["met5", 2330.8, 1689.12],
+  ["met5", 0.8, 1716.32], ["met5", 2330.8, 1716.32],
+  ["met5", 0.8, 1743.52], ["met5", 2330.8, 1743.52],
+  ["met5", 0.8, 1770.72], ["met5", 2330.8, 1770.72],
+  ["met5", 0.8, 1797.92], ["met5", 2330.8, 1797.92],
+  ["met5", 0.8, 1825.12], ["met5", 2330.8, 1825.12],
+  ["met5", 0.8, 1852.32], ["met5", 2330.8, 1852.32],
+  ["met5", 0.8, 1879.52], ["met5", 2330.8, 1879.52],
+  ["met5", 0.8, 1906.72], ["met5", 2330.8, 1906.72],
+  ["met5", 0.8, 1933.92], ["met5", 2330.8, 1933.92],
+  ["met5", 0.8, 1961.12], ["met5", 2330.8, 1961.12],
 ]
 sources.VSS = [
-  ["met5", 0.8, 13.6], ["met5", 2330.8, 13.6],
-  ["met5", 0.8, 40.8], ["met5", 2330.8, 40.8],
-  ["met5", 0.8, 68.0], ["met5", 2330.8, 68.0],
-  ["met5", 0.8, 95.2], ["met5", 2330.8, 95.2],
-  ["met5", 0.8, 122.4], ["met5", 2330.8, 122.4],
-  ["met5", 0.8, 149.6], ["met5", 2330.8, 149.6],
-  ["met5", 0.8, 176.8], ["met5", 2330.8, 176.8],
-  ["met5", 0.8, 204.0], ["met5", 2330.8, 204.0],
-  ["met5", 0.8, 231.2], ["met5", 2330.8, 231.2],
-  ["met5", 0.8, 258.4], ["met5", 2330.8, 258.4],
-  ["met5", 0.8, 285.6], ["met5", 2330.8, 285.6],
-  ["met5", 0.8, 312.8], ["met5", 2330.8, 312.8],
-  ["met5", 0.8, 340.0], ["met5", 2330.8, 340.0],
-  ["met5", 0.8, 367.2], ["met5", 2330.8, 367.2],
-  ["met5", 0.8, 394.4], ["met5", 2330.8, 394.4],
-  ["met5", 0.8, 421.6], ["met5", 2330.8, 421.6],
-  ["met5", 0.8, 448.8], ["met5", 2330.8, 448.8],
-  ["met5", 0.8, 476.0], ["met5", 2330.8, 476.0],
-  ["met5", 0.8, 503.2], ["met5", 2330.8, 503.2],
-  ["met5", 0.8, 530.4], ["met5", 2330.8, 530.4],
-  ["met5", 0.8, 557.6], ["met5", 2330.8, 557.6],
-  ["met5", 0.8, 584.8], ["met5", 2330.8, 584.8],
-  ["met5", 0.8, 612.0], ["met5", 2330.8, 612.0],
-  ["met5", 0.8, 639.2], ["met5", 2330.8, 639.2],
-  ["met5", 0.8, 666.4], ["met5", 2330.8, 666.4],
-  ["met5", 0.8, 693.6], ["met5", 2330.8, 693.6],
-  ["met5", 0.8, 720.8], ["met5", 2330.8, 720.8],
-  ["met5", 0.8, 748.0], ["met5", 2330.8, 748.0],
-  ["met5", 0.8, 775.2], ["met5", 2330.8, 775.2],
-  ["met5", 0.8, 802.4], ["met5", 2330.8, 802.4],
-  ["met5", 0.8, 829.6], ["met5", 2330.8, 829.6],
-  ["met5", 0.8, 856.8], ["met5", 2330.8, 856.8],
-  ["met5", 0.8, 884.0], ["met5", 2330.8, 884.0],
-  ["met5", 0.8, 911.2], ["met5", 2330.8, 911.2],
-  ["met5", 0.8, 938.4], ["met5", 2330.8, 938.4],
-  ["met5", 0.8, 965.6], ["met5", 2330.8, 965.6],
-  ["met5", 0.8, 992.8], ["met5", 2330.8, 992.8],
-  ["met5", 0.8, 1020.0], ["met5", 2330.8, 1020.0],
-  ["met5", 0.8, 1047.2], ["met5", 2330.8, 1047.2],
-  ["met5", 0.8, 1074.4], ["met5", 2330.8, 1074.4],
-  ["met5", 0.8, 1101.6], ["met5", 2330.8, 1101.6],
-  ["met5", 0.8, 1128.8], ["met5", 2330.8, 1128.8],
-  ["met5", 0.8, 1156.0], ["met5", 2330.8, 1156.0],
-  ["met5", 0.8, 1183.2], ["met5", 2330.8, 1183.2],
-  ["met5", 0.8, 1210.4], ["met5", 2330.8, 1210.4],
-  ["met5", 0.8, 1237.6], ["met5", 2330.8, 1237.6],
-  ["met5", 0.8, 1264.8], ["met5", 2330.8, 1264.8],
-  ["met5", 0.8, 1292.0], ["met5", 2330.8, 1292.0],
-  ["met5", 0.8, 1319.2], ["met5", 2330.8, 1319.2],
-  ["met5", 0.8, 1346.4], ["met5", 2330.8, 1346.4],
-  ["met5", 0.8, 1373.6], ["met5", 2330.8, 1373.6],
-  ["met5", 0.8, 1400.8], ["met5", 2330.8, 1400.8],
-  ["met5", 0.8, 1428.0], ["met5", 2330.8, 1428.0],
-  ["met5", 0.8, 1455.2], ["met5", 2330.8, 1455.2],
-  ["met5", 0.8, 1482.4], ["met5", 2330.8, 1482.4],
-  ["met5", 0.8, 1509.6], ["met5", 2330.8, 1509.6],
-  ["met5", 0.8, 1536.8], ["met5", 2330.8, 1536.8],
-  ["met5", 0.8, 1564.0], ["met5", 2330.8, 1564.0],
-  ["met5", 0.8, 1591.2], ["met5", 2330.8, 1591.2],
-  ["met5", 0.8, 1618.4], ["met5", 2330.8, 1618.4],
-  ["met5", 0.8, 1645.6], ["met5", 2330.8, 1645.6],
-  ["met5", 0.8, 1672.8], ["met5", 2330.8, 1672.8],
-  ["met5", 0.8, 1700.0], ["met5", 2330.8, 1700.0],
-  ["met5", 0.8, 1727.2], ["met5", 2330.8, 1727.2],
-  ["met5", 0.8, 1754.4], ["met5", 2330.8, 1754.4],
-  ["met5", 0.8, 1781.6], ["met5", 2330.8, 1781.6],
-  ["met5", 0.8, 1808.8], ["met5", 2330.8, 1808.8],
-  ["met5", 0.8, 1836.0], ["met5", 2330.8, 1836.0],
-  ["met5", 0.8, 1863.2], ["met5", 2330.8, 1863.2],
-  ["met5", 0.8, 1890.4], ["met5", 2330.8, 1890.4],
-  ["met5", 0.8, 1917.6], ["met5", 2330.8, 1917.6],
-  ["met5", 0.8, 1944.8], ["met5", 2330.8, 1944.8],
-  ["met5", 0.8, 1972.0], ["met5", 2330.8, 1972.0],
+  ["met5", 0.8, 16.32], ["met5", 2330.8, 16.32],
+  ["met5", 0.8, 43.52], ["met5", 2330.8, 43.52],
+  ["met5", 0.8, 70.72], ["met5", 2330.8, 70.72],
+  ["met5", 0.8, 97.92], ["met5", 2330.8, 97.92],
+  ["met5", 0.8, 125.12], ["met5", 2330.8, 125.12],
+  ["met5", 0.8, 152.32], ["met5", 2330.8, 152.32],
+  ["met5", 0.8, 179.52], ["met5", 2330.8, 179.52],
+  ["met5", 0.8, 206.72], ["met5", 2330.8, 206.72],
+  ["met5", 0.8, 233.92], ["met5", 2330.8, 233.92],
+  ["met5", 0.8, 261.12], ["met5", 2330.8, 261.12],
+  ["met5", 0.8, 288.32], ["met5", 2330.8, 288.32],
+  ["met5", 0.8, 315.52], ["met5", 2330.8, 315.52],
+  ["met5", 0.8, 342.72], ["met5", 2330.8, 342.72],
+  ["met5", 0.8, 369.92], ["met5", 2330.8, 369.92],
+  ["met5", 0.8, 397.12], ["met5", 2330.8, 397.12],
+  ["met5", 0.8, 424.32], ["met5", 2330.8, 424.32],
+  ["met5", 0.8, 451.52], ["met5", 2330.8, 451.52],
+  ["met5", 0.8, 478.72], ["met5", 2330.8, 478.72],
+  ["met5", 0.8, 505.92], ["met5", 2330.8, 505.92],
+  ["met5", 0.8, 533.12], ["met5", 2330.8, 533.12],
+  ["met5", 0.8, 560.32], ["met5", 2330.8, 560.32],
+  ["met5", 0.8, 587.52], ["met5", 2330.8, 587.52],
+  ["met5", 0.8, 614.72], ["met5", 2330.8, 614.72],
+  ["met5", 0.8, 641.92], ["met5", 2330.8, 641.92],
+  ["met5", 0.8, 669.12], ["met5", 2330.8, 669.12],
+  ["met5", 0.8, 696.32], ["met5", 2330.8, 696.32],
+  ["met5", 0.8, 723.52], ["met5", 2330.8, 723.52],
+  ["met5", 0.8, 750.72], ["met5", 2330.8, 750.72],
+  ["met5", 0.8, 777.92], ["met5", 2330.8, 777.92],
+  ["met5", 0.8, 805.12], ["met5", 2330.8, 805.12],
+  ["met5", 0.8, 832.32], ["met5", 2330.8, 832.32],
+  ["met5", 0.8, 859.52], ["met5", 2330.8, 859.52],
+  ["met5", 0.8, 886.72], ["met5", 2330.8, 886.72],
+  ["met5", 0.8, 913.92], ["met5", 2330.8, 913.92],
+  ["met5", 0.8, 941.12], ["met5", 2330.8, 941.12],
+  ["met5", 0.8, 968.32], ["met5", 2330.8, 968.32],
+  ["met5", 0.8, 995.52], ["met5", 2330.8, 995.52],
+  ["met5", 0.8, 1022.72], ["met5", 2330.8, 1022.72],
+  ["met5", 0.8, 1049.92], ["met5", 2330.8, 1049.92],
+  ["met5", 0.8, 1077.12], ["met5", 2330.8, 1077.12],
+  ["met5", 0.8, 1104.32], ["met5", 2330.8, 1104.32],
+  ["met5", 0.8, 1131.52], ["met5", 2330.8, 1131.52],
+  ["met5", 0.8, 1158.72], ["met5", 2330.8, 1158.72],
+  ["met5", 0.8, 1185.92], ["met5", 2330.8, 1185.92],
+  ["met5", 0.8, 1213.12], ["met5", 2330.8, 1213.12],
+  ["met5", 0.8, 1240.32], ["met5", 2330.8, 1240.32],
+  ["met5", 0.8, 1267.52], ["met5", 2330.8, 1267.52],
+  ["met5", 0.8, 1294.72], ["met5", 2330.8, 1294.72],
+  ["met5", 0.8, 1321.92], ["met5", 2330.8, 1321.92],
+  ["met5", 0.8, 1349.12], ["met5", 2330.8, 1349.12],
+  ["met5", 0.8, 1376.32], ["met5", 2330.8, 1376.32],
+  ["met5", 0.8, 1403.52], ["met5", 2330.8, 1403.52],
+  ["met5", 0.8, 1430.72], ["met5", 2330.8, 1430.72],
+  ["met5", 0.8, 1457.92], ["met5", 2330.8, 1457.92],
+  ["met5", 0.8, 1485.12], ["met5", 2330.8, 1485.12],
+  ["met5", 0.8, 1512.32], ["met5", 2330.8, 1512.32],
+  ["met5", 0.8, 1539.52], ["met5", 2330.8, 1539.52],
+  ["met5", 0.8, 1566.72], ["met5", 2330.8, 1566.72],
+  ["met5", 0.8, 1593.92], ["met5", 2330.8, 1593.92],
+  ["met5", 0.8, 1621.12], ["met5", 2330.8, 1621.12],
+  ["met5", 0.8, 1648.32], ["met5", 2330.8, 1648.32],
+  ["met5", 0.8, 1675.52], ["met5", 2330.8, 1675.52],
+  ["met5", 0.8, 1702.72], ["met5", 2330.8, 1702.72],
+  ["met5", 0.8, 1729.92], ["met5", 2330.8, 1729.92],
+  ["met5", 0.8, 1757.12], ["met5", 2330.8, 1757.12],
+  ["met5", 0.8, 1784.32], ["met5", 2330.8, 1784.32],
+  ["met5", 0.8, 1811.52], ["met5", 2330.8, 1811.52],
+  ["met5", 0.8, 1838.72], ["met5", 2330.8, 1838.72],
+  ["met5", 0.8, 1865.92], ["met5", 2330.8, 1865.92],
+  ["met5", 0.8, 1893.12], ["met5", 2330.8, 1893.12],
+  ["met5", 0.8, 1920.32], ["met5", 2330.8, 1920.32],
+  ["met5", 0.8, 1947.52], ["met5", 2330.8, 1947.52],
+  ["met5", 0.8, 1974.72], ["met5", 2330.8, 1974.72],
 ]

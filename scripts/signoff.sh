@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Hawea-RSP sign-off sequence
+set -u
+cd "$(dirname "$0")/.."
+
+log=build/signoff-steps
+rm -rf "$log"
+mkdir -p "$log"
+final=build/flow/results/sky130hd/hawea_rsp/base/6_final.odb
+
+# run one step, keep its log and its verdict
+run_step() {
+  local name=$1
+  shift
+  echo "signoff: $name started"
+  if "$@" > "$log/$name.log" 2>&1; then
+    echo "PASS" > "$log/$name.status"
+    echo "signoff: $name passed"
+  else
+    echo "FAIL" > "$log/$name.status"
+    echo "signoff: $name FAILED, last lines of $log/$name.log:"
+    tail -n 25 "$log/$name.log"
+  fi
+  grep -h "^SIGNOFF " "$log/$name.log" | tail -n 1
+}
+
+# sky130 block, every check in both modes at every corner
+block() {
+  run_step hawea_rsp taskset -c 0-7 signoff run signoff/hawea_rsp.toml -j 8 \
+    --out build/signoff/hawea_rsp
+}
+
+# IHP reference netlist: the whole run, the early run and the setup check
+reference() {
+  run_step hawea_rsp_ihp taskset -c 8-11 signoff run signoff/hawea_rsp_ihp.toml -j 4 \
+    --out build/signoff/hawea_rsp_ihp
+  run_step ihp-early make --no-print-directory ihp-early
+  run_step ihp-sta make --no-print-directory ihp-sta
+  run_step ihp-sta-fails make --no-print-directory ihp-sta-fails
+}
+
+# own scripts on the final layout, each with its failure test
+own() {
+  run_step floorplan scripts/check_floorplan.sh base 6_final
+  run_step floorplan-selftest make --no-print-directory test_check_floorplan
+  run_step clocks make --no-print-directory clock-report CLOCK_DB="$final"
+  run_step clocks-selftest make --no-print-directory clock-report-selftest CLOCK_DB="$final"
+  run_step scan-shift make --no-print-directory scan-shift SCAN_DB="$final" SCAN_SHIFT_CPUS=12-14
+  run_step scan-shift-selftest make --no-print-directory scan-shift-selftest SCAN_DB="$final" \
+    SCAN_SHIFT_CPUS=12-14
+  run_step xprop make --no-print-directory xprop XPROP_CPUS=12-14
+  run_step xprop-selftest make --no-print-directory xprop-selftest XPROP_CPUS=12-14
+  run_step port-traces make --no-print-directory port-traces PORT_TRACES_DB="$final"
+  run_step port-traces-selftest make --no-print-directory port-traces-selftest PORT_TRACES_DB="$final"
+}
+
+if [ ! -f "$final" ]; then
+  echo "signoff: FAIL $final was not built"
+  exit 1
+fi
+block &
+block_job=$!
+reference &
+reference_job=$!
+own
+wait "$block_job" "$reference_job"
+
+# count the verdicts, a missing one as a failure
+passed=0
+failed=0
+for status in "$log"/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cat "$status")" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "signoff: failed step $name"
+  fi
+done
+expected=16
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "signoff: FAIL $((passed + failed)) steps gave a verdict, $expected expected"
+  failed=$((failed + 1))
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

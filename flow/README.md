@@ -48,9 +48,9 @@ The die holds two columns of four 512 x 32 banks (683.1 x 416.54 um) with the lo
 
 Utilization is the standard-cell area of the scan-replaced netlist, without taps or fill, over the placeable area: the core less the macros, a 5 um halo round each, and the blockages over the channels and gaps. The read-register bands in channels A and C are placeable. The placeable area grows by the core height, 1972.46 um, for each micron of spine, so the spine for the 46% start is
 
-    spine = 966.4 + (A / 0.46 - P) / 1972.46
+    spine = S + (A / 0.46 - P) / 1972.46
 
-where A is the scan-replaced cell area and P the placeable area with a 966.4 um spine. `check_floorplan` prints this width for the current netlist. The outline in `outline.mk` is kept until the RTL is frozen.
+where A is the scan-replaced cell area and P the placeable area with the present spine S. `check_floorplan` prints this width for the current netlist. The outline in `outline.mk` is kept until the RTL is frozen.
 
 | Item | Value |
 |---|---|
@@ -58,13 +58,13 @@ where A is the scan-replaced cell area and P the placeable area with a 966.4 um 
 | spine | 885.4 um |
 | die | 2331.6 x 1977.9 um (4.61 mm2), 1.18:1 |
 | core | one row in from the die on each side |
-| placeable area | about 1.344 mm2 |
+| placeable area | 1,344,325 um2, 46.0% utilized |
 
 The core stands one row in from the die, so that the met1 rails stop short of the edge and only the met5 straps become supply pins.
 
 ## Floorplan
 
-The west column holds H banks 0 to 3 and the east column V banks 4 to 7, row 1 at the south. West rows 1 and 3 are R0 and rows 2 and 4 MX, east rows MY and R180, so that every read port faces channel A or C and every write-control side faces an outer gap. The clutter map sits flush with the core's south edge in the middle of the spine, below channel A. The basis table is centred in the spine level with row 3. Both leave corridors of more than 110 um.
+The west column holds H banks 0 to 3 and the east column V banks 4 to 7, row 1 at the south. West rows 1 and 3 are R0 and rows 2 and 4 MX, east rows MY and R180, so that every read port faces channel A or C and every write-control side faces an outer gap. The clutter map (R180) and the basis table (MY) stand at the spine's south end against a 40 um alley beside the west column, which a soft blockage keeps for routing. The map is flush with the core's south edge, and the table stands over it with an 80 um channel between them level with channel A for both macros' port 0 pins, its top edge snapped like the banks'. East of them one corridor of 360 um joins the open spine north of row 2.
 
 Every channel and gap carries a soft placement blockage, so that only repair buffers land there. Channels A and C keep a band of five rows open over each column's read data pins, for the read registers.
 
