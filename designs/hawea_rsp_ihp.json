@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=workload", "+test=dwell", "+test=backpressure +seed=11", "+test=reset_core +seed=21", "+test=reset_cfg +seed=22", "+test=reset_both +seed=23", "+test=format", "+test=order", "+test=registers"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rsp_model.py",

@@ -120,8 +120,28 @@ Own checks
        chain's delay equal to its length and every bit matched
      - ``make scan-shift``
      - ``make scan-shift-selftest``, a netlist with a broken chain 3
+   * - clock trees: insertion delay, skew, port-register spread, clock-pin
+       slew, SRAM clock pins against their read registers, at each corner
+     - ``make clock-report``
+     - ``make clock-report-selftest``, bank 0 ``clk1`` on the port net
+   * - port traces of the IHP and sky130 netlists over ``test=workload``,
+       every port in every ``clk_core`` cycle, both benches passing
+     - ``make port-traces``
+     - ``make port-traces-selftest``, ``out_data[5]`` inverted
 
-The scan shift simulation has so far run on the placed netlist, before
-the clock tree. Not yet run: gate-level simulation of the final netlist
-and the port-trace comparison between the IHP and sky130 netlists. They
-need the routed netlist.
+``make signoff`` runs these on the final layout, beside the whole
+``signoff`` run of both levels.
+
+The port-trace comparison runs both netlists in Icarus with zero delay,
+except 100 fs on every flop and latch output in run-time copies of the
+cell models. Without it a flop behind a clock gate or tree buffer took
+its neighbour's new value in the same edge. On the placed and the
+synthesized netlists the two traces agree in all 23,769 cycles on all
+22 ports, but the check fails: on both netlists record 0 of the workload
+leaves with X in its Z, W, ZDR and RHOHV fields, so neither bench passes.
+The RTL in Icarus gives the right record. All four fields depend on
+the logarithms of the powers, which points at the logarithm path of
+``rsp_moments``, but that is not proved, and it is not yet known
+whether the X is pessimism of the gate models or a register that is
+read before it is written. ``signoff``'s gate-level simulation starts from random
+states and from all ones and is the judge of the second.
