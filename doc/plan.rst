@@ -233,7 +233,8 @@ with the core's south edge below channel A and is turned R180, so that
 the pins of the one port it uses face up and east. The table (MY)
 stands 80 um above it, so that the channel between them lies level with
 channel A and takes both macros' port 0 pins, and its port 1 read pins
-face the filter. East of the two macros one corridor of 360 um carries
+face the filter. No cell may stand in that channel. East of the two
+macros one corridor of 394 um carries
 the read data of channel A to the spine. The table once sat level with
 row 3, and then centred over the map, and global routing overflowed
 both times (design review, row 14). The west-edge pins take the northern 200 um of that
@@ -259,19 +260,20 @@ that each bank's top edge lies 0.8 um above a multiple of 6.9 um, where
 SRAM columns are known to route, the height is 1,977.9 um. The
 placeable area grows by the core height (1,972.46 um) for each micron
 of spine, and the scan-replaced cell area of run 3 (618,427 um2) fills
-46% of it with an 885.4 um spine.
+46% of it with a 918.4 um spine, once the alley and the channel between
+the basis table and the clutter map are blocked.
 
-.. list-table:: Derived outline (run 3)
+.. list-table:: Derived outline (runs 3 and 8)
    :header-rows: 1
 
    * - Item
      - Size
    * - width: west gap, H column, spine, V column, east gap
-     - 40 + 683.1 + 885.4 + 683.1 + 40 = 2,331.6 um
+     - 40 + 683.1 + 918.4 + 683.1 + 40 = 2,364.6 um
    * - height
      - 1,977.9 um
    * - die
-     - 4.61 mm2 at 1.18:1
+     - 4,676,942 um2 (4.68 mm2) at 1.20:1
    * - core
      - one row in from the die on each side
 

@@ -137,11 +137,15 @@ except 100 fs on every flop and latch output in run-time copies of the
 cell models. Without it a flop behind a clock gate or tree buffer took
 its neighbour's new value in the same edge. On the placed and the
 synthesized netlists the two traces agree in all 23,769 cycles on all
-22 ports, but the check fails: on both netlists record 0 of the workload
-leaves with X in its Z, W, ZDR and RHOHV fields, so neither bench passes.
-The RTL in Icarus gives the right record. All four fields depend on
-the logarithms of the powers, which points at the logarithm path of
-``rsp_moments``, but that is not proved, and it is not yet known
-whether the X is pessimism of the gate models or a register that is
-read before it is written. ``signoff``'s gate-level simulation starts from random
-states and from all ones and is the judge of the second.
+22 ports, but with every flop starting at X both benches fail: record
+0 leaves with X in its Z, W, ZDR and RHOHV fields. The cause is X
+pessimism of the gate models, not a design fault. At the first step of
+record 0 the CORDIC's ``x``, ``y``, ``shift`` and ``anticlockwise``
+registers, which have no reset, are not yet written. The gates built for
+``iterate & (y_shifted ^ anticlockwise)`` reconverge, so that one input
+of ``xb`` is 1 whatever those registers hold, but the models give X. A
+SAT proof on that cone in both netlists shows the constant, and forcing
+that single flop input to its value makes record 0 equal the RTL's bit
+for bit. The RTL started from four random states gives the same record
+0, and ``signoff``'s gate-level simulation from random states and from
+all ones passes.

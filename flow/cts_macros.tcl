@@ -9,6 +9,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set index 0
+
 # Hang each SRAM clock pin on the leaf nearest its own pin. The leaves are
 # cut for the registers round the pin, so the pin is clocked with them.
 foreach macro_clock $::cts_macro_clocks {
@@ -34,8 +37,16 @@ foreach macro_clock $::cts_macro_clocks {
   # outer gaps, 700 um or more from any leaf, and the wire alone gave them
   # the worst clock-pin slew.
   if {$nearest > 150 * $dbu} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins "$name/$pin"] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name sram_clock_buffer -net_name sram_clock
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set branch [odb::dbNet_create $block "sram_clock_$index"]
+    $branch setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    incr index
   }
 }
+global_connect

@@ -5,8 +5,8 @@ After run 5 the basis table moved to the spine's south end, centred
 over the clutter map with a 60 um channel between them and corridors of
 198 um on each side. Placement and the clock tree went through, and
 global routing was stopped after 25 extra iterations without
-converging. The flow was that of this run's commit with the clock-tree
-hooks of fb17817.
+converging. The flow was fb17817's with this floorplan, which was not
+committed as such.
 
 ::
 

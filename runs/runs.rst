@@ -70,7 +70,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - 618,427 after scan
      - table level with row 3
    * - 6
-     - this record's commit, clock-tree hooks of fb17817
+     - uncommitted, between fb17817 and c2c40a3
      - global route, stopped
      - +0.11 after the tree
      - 0
@@ -79,3 +79,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - not routed
      - 618,427 after scan
      - table centred over the map
+   * - 7
+     - uncommitted, after c2c40a3
+     - global route, stopped
+     - -0.41 placed
+     - not read
+     - +0.11 placed
+     - 3,096 gcells
+     - not routed
+     - 618,427 after scan
+     - table and map against a west alley
+   * - 8
+     - uncommitted, after 17a3cf0
+     - global route, stopped
+     - +0.01 after the tree
+     - 0
+     - +0.15
+     - 350 gcells
+     - not routed
+     - 618,427 after scan
+     - channel blocked, spine 918.4 um

@@ -122,3 +122,10 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 what = "unread_input"
 names = ["scan_en", "scan_in"]
 reason = "the IHP netlist has no scan chains, so nothing reads the scan enable and scan inputs"
+
+# registers that synthesis merged, dropped or rebuilt
+[[retimed]]
+registers = ["u_moments.ctl[*]", "u_moments.bank_enable[*]", "u_moments.u_cordic.y[41]",
+             "u_moments.u_cordic.angle_carry", "u_moments.alu_b[19]", "u_moments.high_b[9]",
+             "u_moments.u_log2.fraction_a[*]", "u_moments.u_log2.fine_b[*]", "u_accum.one[*]"]
+reason = "synthesis merges registers with the same next state and reset (microcode control bits that decode the same step, such as ctl[2] into ctl[0]; sign copies alu_b[19] and high_b[9]; the CORDIC's y[41] into its direction flag and angle_carry into the angle adder's carry), drops the constant u_accum.one, and moves u_log2's table lookup ahead of fifteen new flops, as read in the netlist; the rtl check finds no partner for these"

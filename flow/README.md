@@ -19,7 +19,10 @@ You start a full build with `make`. Each stage runs again only when the content 
 | `test_check_place` | the placement gate on a damaged database, which it must reject |
 | `test_check_floorplan` | the floorplan check on a turned bank, which it must reject |
 | `scan-shift`, `scan-shift-selftest` | shift a pattern through all eight chains of the placed netlist, and see a broken chain rejected |
-| `picture` | draw the placed block into `runs/placement.png` |
+| `clock-report`, `clock-report-selftest` | insertion delay, skew, port-register spread and clock-pin slew at each corner, and see an SRAM clock on the port net rejected |
+| `port-traces`, `port-traces-selftest` | compare the IHP and sky130 netlists on every port in every cycle of the workload, and see an inverted output bit rejected |
+| `picture` | draw the block at `PICTURE_STAGE` (default `3_place`) into `PICTURE_OUT` (default `runs/placement.png`) |
+| `signoff` | `finish`, then `scripts/signoff.sh`: the whole `signoff` run of both levels, the IHP checks and every own check on the final layout |
 | `all` | `place` and `check_floorplan` (the default) |
 
 Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name` keeps a separate build of the same sources.
@@ -37,7 +40,8 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | global placement | `scan_stitch.tcl` | eight chains by location (`POST_GLOBAL_PLACE_TCL`) |
 | placement repair | `resize_setup.tcl` | a fanout limit of 24, so that large nets get buffer trees |
 | detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, and new buffers on the supply nets |
-| clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin |
+| clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin, and the SRAM clock pins held off the tree builder |
+| clock tree | `cts_macros.tcl` | each SRAM clock pin on the nearest leaf of the register tree, through its own `clkbuf_8` where that leaf is over 150 um away |
 | clock tree | `post_cts.tcl` | SDC read again with the tree built, timing repair |
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
@@ -55,16 +59,16 @@ where A is the scan-replaced cell area and P the placeable area with the present
 | Item | Value |
 |---|---|
 | scan-replaced cell area A | 618,427 um2 |
-| spine | 885.4 um |
-| die | 2331.6 x 1977.9 um (4.61 mm2), 1.18:1 |
+| spine | 918.4 um |
+| die | 2364.6 x 1977.9 um (4.68 mm2), 1.20:1 |
 | core | one row in from the die on each side |
-| placeable area | 1,344,325 um2, 46.0% utilized |
+| placeable area | 1,344,449 um2, 46.0% utilized |
 
 The core stands one row in from the die, so that the met1 rails stop short of the edge and only the met5 straps become supply pins.
 
 ## Floorplan
 
-The west column holds H banks 0 to 3 and the east column V banks 4 to 7, row 1 at the south. West rows 1 and 3 are R0 and rows 2 and 4 MX, east rows MY and R180, so that every read port faces channel A or C and every write-control side faces an outer gap. The clutter map (R180) and the basis table (MY) stand at the spine's south end against a 40 um alley beside the west column, which a soft blockage keeps for routing. The map is flush with the core's south edge, and the table stands over it with an 80 um channel between them level with channel A for both macros' port 0 pins, its top edge snapped like the banks'. East of them one corridor of 360 um joins the open spine north of row 2.
+The west column holds H banks 0 to 3 and the east column V banks 4 to 7, row 1 at the south. West rows 1 and 3 are R0 and rows 2 and 4 MX, east rows MY and R180, so that every read port faces channel A or C and every write-control side faces an outer gap. The clutter map (R180) and the basis table (MY) stand at the spine's south end against a 40 um alley beside the west column, which a soft blockage keeps for routing. The map is flush with the core's south edge, and the table stands over it with an 80 um channel between them level with channel A for both macros' port 0 pins, its top edge snapped like the banks'. A hard blockage keeps every cell out of that channel, repair buffers too. East of them one corridor of 394 um joins the open spine north of row 2.
 
 Every channel and gap carries a soft placement blockage, so that only repair buffers land there. Channels A and C keep a band of five rows open over each column's read data pins, for the read registers.
 
