@@ -148,7 +148,7 @@ so.
      - The clutter map and the basis table stand at the spine's south end
        against a 40 um alley beside the west column, with an 80 um
        channel between them level with channel A for both macros' port 0
-       pins, which no cell may occupy. East of them one corridor of 394 um
+       pins, kept free of logic. East of them one corridor of 394 um
        joins the open spine north of row 2, and the spine grew to 918.4 um
        to keep the placeable area at 46%.
      - global route (runs 5 to 9), floorplan check

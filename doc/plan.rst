@@ -233,7 +233,8 @@ with the core's south edge below channel A and is turned R180, so that
 the pins of the one port it uses face up and east. The table (MY)
 stands 80 um above it, so that the channel between them lies level with
 channel A and takes both macros' port 0 pins, and its port 1 read pins
-face the filter. No cell may stand in that channel. East of the two
+face the filter. The channel carries no logic, and repair buffers left
+in it are moved to the corridor before each legalization. East of the two
 macros one corridor of 394 um carries
 the read data of channel A to the spine. The table once sat level with
 row 3, and then centred over the map, and global routing overflowed

@@ -135,17 +135,27 @@ Own checks
 The port-trace comparison runs both netlists in Icarus with zero delay,
 except 100 fs on every flop and latch output in run-time copies of the
 cell models. Without it a flop behind a clock gate or tree buffer took
-its neighbour's new value in the same edge. On the placed and the
-synthesized netlists the two traces agree in all 23,769 cycles on all
-22 ports, but with every flop starting at X both benches fail: record
-0 leaves with X in its Z, W, ZDR and RHOHV fields. The cause is X
-pessimism of the gate models, not a design fault. At the first step of
-record 0 the CORDIC's ``x``, ``y``, ``shift`` and ``anticlockwise``
-registers, which have no reset, are not yet written. The gates built for
+its neighbour's new value in the same edge. Before the testbench's
+reset, every flop and latch of both netlists is set to 0 (1 with
+``PORT_TRACES_START=1``) and held there until 1 ns, so that the value
+survives the X events at time 0. This is sound because the block's
+outputs after reset do not depend on its power-up state, which
+``signoff``'s gate-level simulation from random states and from all
+ones shows.
+
+With every flop left at X instead, both benches fail: record 0 leaves
+with X in its Z, W, ZDR and RHOHV fields. The cause is X pessimism of
+the gate models, not a design fault. At the first step of record 0 the
+CORDIC's ``x``, ``y``, ``shift`` and ``anticlockwise`` registers, which
+have no reset, are not yet written. The gates built for
 ``iterate & (y_shifted ^ anticlockwise)`` reconverge, so that one input
-of ``xb`` is 1 whatever those registers hold, but the models give X. A
+of ``xb`` is 0 whatever those registers hold, but the models give X. A
 SAT proof on that cone in both netlists shows the constant, and forcing
 that single flop input to its value makes record 0 equal the RTL's bit
 for bit. The RTL started from four random states gives the same record
-0, and ``signoff``'s gate-level simulation from random states and from
-all ones passes.
+0.
+
+On the synthesized sky130 netlist and the IHP netlist both benches pass,
+and the traces agree in all 23,769 cycles on all 22 ports (267 bits a
+cycle). With start values 0 and 1 the traces differ only in the ten
+cycles before the first reset.

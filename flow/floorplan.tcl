@@ -217,14 +217,12 @@ foreach column_x [list $west_x $east_x] {
     }
   }
 }
-# Block the alley softly, like the other channels, and the channel between
-# the map and the table fully. Logic placed in that channel could leave it
-# only through its east mouth, and its nets overflowed over the table
-# (run 7). Repair buffers put there sat straight below their drivers north
-# of the table, and global routing ran their wires over it (run 8).
+# Block the alley and the channel between the map and the table softly, like
+# the other channels. Logic placed in that channel could leave it only
+# through its east mouth, and its nets overflowed over the table (run 7).
 soft_blockage $spine_x 0 $stack_x $table_top
-odb::dbBlockage_create $block [to_dbu $stack_x] [to_dbu [expr {$core_bottom + $map_height}]] \
-  [to_dbu [expr {$table_x + $table_width}]] [to_dbu [expr {$table_top - $table_height}]]
+soft_blockage $stack_x [expr {$core_bottom + $map_height}] [expr {$table_x + $table_width}] \
+  [expr {$table_top - $table_height}]
 utl::info FLW 910 "rows at [join [lmap y $row_bottom {format %.3f $y}] { }] um"
 foreach band $bands {
   utl::info FLW 913 [format "read-register band %.2f %.2f %.2f %.2f" {*}$band]

@@ -7,24 +7,25 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Put the buffers that repair has just added on the supply nets.
 global_connect
 
-# Move cells that repair put inside a hard blockage to its east edge. The
-# legalizer searches only 500 sites and 100 rows, less than the middle of
-# the channel between the clutter map and the basis table lies from any
-# free row.
+# Move cells that repair put between the clutter map and the basis table to
+# the corridor east of them. Their wires ran straight over the table to
+# the logic north of it, where global routing has no capacity (run 8).
 set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    continue
-  }
-  set box [$blockage getBBox]
+set map [$block findInst u_order/u_map/u_macro]
+set table [$block findInst u_filter/u_table/u_macro]
+if {$map ne "NULL" && $table ne "NULL"} {
+  set channel_x1 [[$table getBBox] xMin]
+  set channel_x2 [[$table getBBox] xMax]
+  set channel_y1 [[$map getBBox] yMax]
+  set channel_y2 [[$table getBBox] yMin]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] != "PLACED"} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $inst setLocation [expr {[$box xMax] + 10000}] $y
-      utl::info FLW 960 "moved [$inst getName] out of a hard blockage"
+    if {$x >= $channel_x1 && $x < $channel_x2 && $y >= $channel_y1 && $y < $channel_y2} {
+      $inst setLocation [expr {$channel_x2 + 10000}] $y
+      utl::info FLW 960 "moved [$inst getName] out of the channel between the tables"
     }
   }
 }

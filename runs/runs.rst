@@ -99,3 +99,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not routed
      - 618,427 after scan
      - channel blocked, spine 918.4 um
+   * - 9
+     - 5a5e5a4
+     - global route, stopped
+     - +0.39 placed
+     - 0
+     - +0.10 placed
+     - 2,016 gcells
+     - not routed
+     - 618,427 after scan
+     - channel blocked fully

@@ -10,14 +10,16 @@ pattern = re.compile(r"^(\s*)(ihp_(dff|latch)\w*)\s+(\w+\s+)?\(\s*(\w+)\s*,")
 # With zero delay a flop behind a clock gate is clocked a few deltas after
 # the flops that feed it, and takes their new values. The copy drives each
 # state net after the delay, in a finer time precision that the delay needs,
-# and leaves the rest of the cell unchanged.
+# and leaves the rest of the cell unchanged. Each instance gets a name,
+# because the primitive copy of udp_start.py turns the flops and latches into
+# modules.
 lines = []
 changed = 0
 for line in open(source):
     line = re.sub(r"^`timescale\s+1ns\s*/\s*10ps", f"`timescale 1ns/{precision}", line)
     match = pattern.match(line)
     if match:
-        indent, primitive, instance, output = match.group(1), match.group(2), match.group(4) or "", match.group(5)
+        indent, primitive, instance, output = match.group(1), match.group(2), match.group(4) or "state ", match.group(5)
         rest = line[match.end():]
         lines.append(f"{indent}wire {output}_state;\n")
         lines.append(f"{indent}{primitive} {instance}({output}_state,{rest}")

@@ -20,6 +20,7 @@ ihp_netlist=$(realpath -ms "$1")
 sky130_input=$(realpath -ms "$2")
 work=$(realpath -ms "$3")
 seed=${PORT_TRACES_SEED:-1}
+start_value=${PORT_TRACES_START:-0}
 limit=${PORT_TRACES_TIMEOUT:-1500}
 cd "$project"
 
@@ -92,6 +93,15 @@ echo "port_traces: sky130 cell models delay $(grep -c "assign #$delay buf_Q" "$w
   fail "cannot copy the IHP cell models"
 grep -q "^\`timescale 1ns/10ps" "$work/ihp/models/sg13g2_stdcell.v" && fail "cannot set the precision of the IHP cell models"
 
+# copy the primitives with every flop and latch starting at one value
+# From X, the cordic registers without a reset reach record 0 through logic
+# that the gate models cannot resolve. The outputs do not depend on the
+# power-up state, so any value that both netlists share is sound.
+"$here/udp_start.py" "$sky130_cells/primitives.v" "$work/sky130/models/primitives.v" $start_value ||
+  fail "cannot copy the sky130 primitives"
+"$here/udp_start.py" "$ihp_cells/sg13g2_udp.v" "$work/ihp/models/sg13g2_udp.v" $start_value ||
+  fail "cannot copy the IHP primitives"
+
 # copy the sky130 SRAM models with mem declared ahead of its use and no access printout
 sky130_models=""
 for macro in $(grep -o '^ *sky130_sram_[a-z0-9_]*' "$work/sky130/hawea_rsp.v" | sort -u); do
@@ -115,15 +125,15 @@ echo "port_traces: SRAM models$(echo $sky130_models $ihp_models | xargs -n1 base
 # build both benches with zero-delay cells
 echo "port_traces: building with $(iverilog -V 2>&1 | head -1 | cut -d' ' -f1-4)"
 bench="$work/hawea_rsp_tb.sv $here/port_trace_monitor.sv"
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s hawea_rsp_tb -s port_trace_monitor -o "$work/sky130/bench.vvp" \
-  "$sky130_cells/primitives.v" "$work/sky130/models/sky130_fd_sc_hd.v" $sky130_models "$work/sky130/hawea_rsp.v" \
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s hawea_rsp_tb -s port_trace_monitor -s port_trace_start -o "$work/sky130/bench.vvp" \
+  "$work/sky130/models/primitives.v" "$work/sky130/models/sky130_fd_sc_hd.v" $sky130_models "$work/sky130/hawea_rsp.v" \
   $bench > "$work/sky130/build.log" 2>&1 || fail "the sky130 build stopped, see $work/sky130/build.log"
-iverilog -g2012 -DFUNCTIONAL -s hawea_rsp_tb -s port_trace_monitor -o "$work/ihp/bench.vvp" \
-  "$ihp_cells/sg13g2_udp.v" "$work/ihp/models/sg13g2_stdcell.v" $ihp_models "$work/ihp/hawea_rsp.v" \
+iverilog -g2012 -DFUNCTIONAL -s hawea_rsp_tb -s port_trace_monitor -s port_trace_start -o "$work/ihp/bench.vvp" \
+  "$work/ihp/models/sg13g2_udp.v" "$work/ihp/models/sg13g2_stdcell.v" $ihp_models "$work/ihp/hawea_rsp.v" \
   $bench > "$work/ihp/build.log" 2>&1 || fail "the IHP build stopped, see $work/ihp/build.log"
 
 # run the workload on both netlists at once
-echo "port_traces: running test=workload seed=$seed on both netlists, at most $limit s each"
+echo "port_traces: running test=workload seed=$seed from flops and latches at $start_value on both netlists, at most $limit s each"
 for side in ihp sky130; do
   (
     start=$SECONDS

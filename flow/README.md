@@ -36,10 +36,10 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | floorplan | `floorplan.tcl` | macros, channel blockages and pins (`FOOTPRINT_TCL`) |
 | floorplan | `scan_replace.tcl` | scan flops, and the report of the scan-replaced cell area |
 | floorplan | `floorplan_sdc.tcl` | rewrites the floorplan SDC after scan replacement |
-| floorplan | `tapcell.tcl`, `pdn.tcl` | rows cut at the halos, taps, power grid |
+| floorplan | `tapcell.tcl`, `pdn.tcl` | rows cut at the halos and under any hard blockage, taps, power grid |
 | global placement | `scan_stitch.tcl` | eight chains by location (`POST_GLOBAL_PLACE_TCL`) |
 | placement repair | `resize_setup.tcl` | a fanout limit of 24, so that large nets get buffer trees |
-| detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, and new buffers on the supply nets |
+| detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, new buffers on the supply nets, and cells moved out of the channel between the basis table and the clutter map |
 | clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin, and the SRAM clock pins held off the tree builder |
 | clock tree | `cts_macros.tcl` | each SRAM clock pin on the nearest leaf of the register tree, through its own `clkbuf_8` where that leaf is over 150 um away |
 | clock tree | `post_cts.tcl` | SDC read again with the tree built, timing repair |
@@ -68,7 +68,7 @@ The core stands one row in from the die, so that the met1 rails stop short of th
 
 ## Floorplan
 
-The west column holds H banks 0 to 3 and the east column V banks 4 to 7, row 1 at the south. West rows 1 and 3 are R0 and rows 2 and 4 MX, east rows MY and R180, so that every read port faces channel A or C and every write-control side faces an outer gap. The clutter map (R180) and the basis table (MY) stand at the spine's south end against a 40 um alley beside the west column, which a soft blockage keeps for routing. The map is flush with the core's south edge, and the table stands over it with an 80 um channel between them level with channel A for both macros' port 0 pins, its top edge snapped like the banks'. A hard blockage keeps every cell out of that channel, repair buffers too. East of them one corridor of 394 um joins the open spine north of row 2.
+The west column holds H banks 0 to 3 and the east column V banks 4 to 7, row 1 at the south. West rows 1 and 3 are R0 and rows 2 and 4 MX, east rows MY and R180, so that every read port faces channel A or C and every write-control side faces an outer gap. The clutter map (R180) and the basis table (MY) stand at the spine's south end against a 40 um alley beside the west column, which a soft blockage keeps for routing. The map is flush with the core's south edge, and the table stands over it with an 80 um channel between them level with channel A for both macros' port 0 pins, its top edge snapped like the banks'. A soft blockage keeps logic out of that channel, and the legalization hook moves any repair buffer left in it to the corridor, because its wire would run over the table. East of them one corridor of 394 um joins the open spine north of row 2.
 
 Every channel and gap carries a soft placement blockage, so that only repair buffers land there. Channels A and C keep a band of five rows open over each column's read data pins, for the read registers.
 
