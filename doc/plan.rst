@@ -285,6 +285,11 @@ gaps. The starting utilization is 46%, and the spine is sized to that
 figure from the first synthesis. The outline is fixed at RTL freeze and
 stays within 1.5:1.
 
+The RTL was frozen at commit 3903709 with this outline: die 0 0 2364.6
+1977.9 um (4,676,942 um2), core rows 2.76 2.72 2361.64 1974.72 um.
+From then on the RTL changes only for a reason from a report, a review
+or a failing test.
+
 Pins
 ~~~~
 

@@ -2,27 +2,39 @@
 
 Hawea-RSP is the dual-polarization moment processor of a weather radar receiver. It takes the H and V pulse series of one range gate at a time from the data mover, removes ground clutter with a regression filter whose order is chosen for each gate, forms the lag-zero, lag-one and cross autocorrelations, and returns reflectivity, velocity, spectrum width, ZDR, rhoHV and PhiDP as one 128-bit record. The block is laid out flat on sky130hd at 75 MHz with ten SRAM macros, and the same RTL is synthesized for IHP SG13G2 as the reference netlist.
 
-![Placed block: H banks west, V banks east, basis table and clutter map in the logic spine](runs/placement.png)
+![Placed block: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
 
-The block is **not signed off**. It is placed, with every path meeting the slow corner before the clock tree, but not yet routed. The clock trees, routing, the GDS, the whole `signoff` run and the netlist comparisons are still to come, and `signoff/pending` lists each check that is open.
+The block is **not signed off**. Run 10 places it, builds the clock trees and routes it globally with no overflow, on a 2,364.6 x 1,977.9 um die. Detailed routing, the GDS and the whole `signoff` run of the sky130 level have not finished yet, and `signoff/pending` lists each check that is open. The IHP level has run whole.
+
+## RTL freeze
+
+The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the runs since then called for an RTL change: the IHP level's whole `signoff` run passes bench, coverage, mutants, gate-level simulation, equivalence and the comparison with the RTL, and the port traces of the two netlists agree. From now on the RTL changes only for a reason from a report, a review or a failing test. The outline is fixed with it:
+
+| Item | Value |
+|---|---|
+| die | 0 0 2364.6 1977.9 um, 4,676,942 um2 (4.68 mm2), 1.20:1 |
+| core (rows) | 2.76 2.72 2361.64 1974.72 um |
+| spine | 918.4 um, for 46.0% of the placeable area |
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | +0.88 ns worst slack, 0 TNS, after detailed placement with ideal clocks | run 4, commit fdb7ca4 |
-| hold at ff, 1.95 V, -40 C | met | +0.10 ns after detailed placement, ideal clocks | run 4, commit fdb7ca4 |
-| cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload`, commit 3dc9b02 |
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | -0.229 ns at one endpoint (a bank 1 read register) after global routing and its repair, estimated parasitics; +0.32 ns after detailed placement | run 10 |
+| hold at ff, 1.95 V, -40 C | met | +0.15 ns after the clock tree and repair, estimated parasitics | run 10 |
+| global routing, met1 to met4 | no overflow | 0 overflowing gcells | run 10 |
+| cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload`, IHP whole run at 17a3cf0 |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
 | cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |
-| starting utilization | 46% | 46.0% with an 885.4 um spine | run 4, commit fdb7ca4 |
-| aspect ratio | at most 1.5:1 | 1.18:1 (2,331.6 x 1,977.9 um) | `flow/outline.mk` |
-| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist | run 4, commit fdb7ca4 |
+| starting utilization | 46% | 46.0% with a 918.4 um spine | runs 8 to 10 |
+| aspect ratio | at most 1.5:1 | 1.20:1 (2,364.6 x 1,977.9 um) | `flow/outline.mk` |
+| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist | `make ci` |
 | line and branch coverage | 90% | 99.65% and 99.61% | `signoff --only coverage`, commit 3dc9b02 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
 | IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
+| IHP level, whole `signoff` run | every check that a synthesized netlist allows | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings and record pass; rtl passes all its comparisons, and failed only on its pending row, since removed; sdc, constrained and exceptions stop on extraction of an unplaced die and pass in `--early` | `runs/ihp_signoff.rst` |
+| port traces, IHP against sky130 | identical | identical in all 23,769 cycles on all 22 ports, both benches passing, against the synthesized sky130 netlist; not yet run on the routed one | `make port-traces` at dc4b9ae |
 | static IR drop | under 3% per rail | not yet run (no routed block) | |
-| port traces, IHP against sky130 | identical | not yet run (no routed netlist) | |
 
 The SRAM timing rests on the macros' typical-corner Liberty, the only view that the kit ships, derated by 10%, so every slack above that involves an SRAM is an estimate.
 
@@ -35,7 +47,7 @@ The SRAM timing rests on the macros' typical-corner Liberty, the only view that 
 | `tb/`, `tests/` | self-checking testbench, its case generator and the generated cases |
 | `constraints/` | SDC for the flow and for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks, IHP synthesis |
-| `scripts/` | own checks: floorplan, four-state reset simulation, CI sequence, layout picture |
+| `scripts/` | own checks: floorplan, four-state reset simulation, scan shift, clock report, port traces, CI and sign-off sequences, layout picture |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, unit notes, verification, design review, integration notes |
 | `runs/` | run table and records |
@@ -52,4 +64,4 @@ make ci
 
 `.ci/run` calls it. It runs `signoff run signoff/hawea_rsp.toml --only lock,design,bench,mutants,coverage`, the Icarus reset check and its self-test, the IHP synthesis with its setup check, self-test and `signoff --early`, the sky130 flow through detailed placement with its placement gate and self-test, `signoff --early` on the placed database, the floorplan check, and the scan shift simulation, each with its self-test. It ends with a line `N passed, N failed`.
 
-`make` builds the flow through placement; `make cts`, `make route` and `make finish` continue it. Each stage runs again only when the content of its inputs changes.
+`make` builds the flow through placement; `make cts`, `make global_route`, `make route` and `make finish` continue it. Each stage runs again only when the content of its inputs changes. `make signoff` builds the final layout and then runs the whole `signoff` of both levels and every own check on it (`scripts/signoff.sh`).
