@@ -109,3 +109,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not routed
      - 618,427 after scan
      - channel blocked fully
+   * - 10
+     - dc4b9ae
+     - global route, antenna repair running
+     - -0.229 after routing repair
+     - -0.2
+     - +0.15
+     - 0
+     - not routed
+     - 618,427 after scan
+     - global route without overflow

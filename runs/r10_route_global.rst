@@ -1,0 +1,53 @@
+Run 10: global route without overflow
+=====================================
+
+Run 10 is run 8's floorplan (soft blockage over the channel between the
+clutter map and the basis table, spine 918.4 um) with the legalization
+hook that moves any cell left in that channel to the corridor east of
+it. Global placement reproduced run 8's exactly (the same slack before
+repair, -272.51 ns with ideal buffering). The hook moved the repair
+buffers and clock buffers that had landed in the channel, and global
+routing converged in its third round of extra iterations.
+
+::
+
+    [INFO FLW-0960] moved u_filter/wire8586 out of the channel between the tables
+    [INFO FLW-0960] moved clkbuf_0_u_ring\/g_bank\[0\].read_clk out of the channel between the tables
+    check_place: worst slack max 0.32
+    check_place: worst slack min 0.11
+    [INFO GRT-0096] Final congestion report:
+    Total          1333695        568774           42.65%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 5204380 um
+    [INFO RSZ-0038] Inserted 250 buffers in 249 nets.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 223 hold buffers.
+    [INFO GRT-0012] Found 872 antenna violations.
+    [INFO GRT-0015] Inserted 1989 diodes.
+    [INFO GRT-0012] Found 565 antenna violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 10
+   * - overflowing gcells at the end of global routing
+     - 350, stopped
+     - 0
+   * - met1 to met4 usage
+     - not reached
+     - 47.8%, 51.8%, 31.5%, 29.2%
+   * - worst setup slack after routing repair, slow corner (ns)
+     - not reached
+     - -0.229, one endpoint
+   * - worst hold slack after the clock tree, fast corner (ns)
+     - +0.15
+     - +0.15
+
+The one setup miss is ``u_ring/g_bank[1].held[12]``, a read register of
+bank 1 behind the half-cycle path from the SRAM's falling-edge data, at
+the flow's estimated parasitics. The antenna repair of the global-route
+stage took over 20 minutes for each of its rounds, because every round
+of diodes reroutes incrementally with congestion, and it was still
+running when this record was written. Detailed routing, the GDS and the
+whole sign-off run of the sky130 level have not been reached.
