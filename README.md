@@ -2,13 +2,13 @@
 
 Hawea-RSP is the dual-polarization moment processor of a weather radar receiver. It takes the H and V pulse series of one range gate at a time from the data mover, removes ground clutter with a regression filter whose order is chosen for each gate, forms the lag-zero, lag-one and cross autocorrelations, and returns reflectivity, velocity, spectrum width, ZDR, rhoHV and PhiDP as one 128-bit record. The block is laid out flat on sky130hd at 75 MHz with ten SRAM macros, and the same RTL is synthesized for IHP SG13G2 as the reference netlist.
 
-![Placed block: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
+![Run 10 after detailed placement: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
 
 The block is **not signed off**. Run 10 places it, builds the clock trees and routes it globally with no overflow, on a 2,364.6 x 1,977.9 um die. Detailed routing, the GDS and the whole `signoff` run of the sky130 level have not finished yet, and `signoff/pending` lists each check that is open. The IHP level has run whole.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the runs since then called for an RTL change: the IHP level's whole `signoff` run passes bench, coverage, mutants, gate-level simulation, equivalence and the comparison with the RTL, and the port traces of the two netlists agree. From now on the RTL changes only for a reason from a report, a review or a failing test. The outline is fixed with it:
+The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the runs since then called for an RTL change: the IHP level's whole `signoff` run passes bench, coverage, mutants, gate-level simulation and equivalence, and every comparison of its check against the RTL, and the port traces of the two netlists agree. From now on the RTL changes only for a reason from a report, a review or a failing test. The outline is fixed with it:
 
 | Item | Value |
 |---|---|
@@ -23,7 +23,7 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 | `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | -0.229 ns at one endpoint (a bank 1 read register) after global routing and its repair, estimated parasitics; +0.32 ns after detailed placement | run 10 |
 | hold at ff, 1.95 V, -40 C | met | +0.15 ns after the clock tree and repair, estimated parasitics | run 10 |
 | global routing, met1 to met4 | no overflow | 0 overflowing gcells | run 10 |
-| cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload`, IHP whole run at 17a3cf0 |
+| cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
 | cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |
 | starting utilization | 46% | 46.0% with a 918.4 um spine | runs 8 to 10 |
