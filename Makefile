@@ -62,9 +62,13 @@ cts: place
 	  sh -c '$(ORFS) clean_cts && $(ORFS) do-cts'
 
 # global routing with its repair
+# Antenna diodes are left to the detailed router. In this stage each round
+# of diodes rerouted incrementally into congestion, and the second round
+# stopped it (GRT-0232, run 10).
+GRT_SETTINGS := SKIP_ANTENNA_REPAIR=1
 global_route: cts
-	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl -- \
-	  sh -c '$(ORFS) clean_route && $(ORFS) do-grt'
+	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl $(GRT_SETTINGS) -- \
+	  sh -c '$(ORFS) clean_route && $(ORFS) do-grt $(GRT_SETTINGS)'
 
 # detailed routing and fill cells
 route: global_route

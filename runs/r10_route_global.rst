@@ -24,6 +24,7 @@ routing converged in its third round of extra iterations.
     [INFO GRT-0012] Found 872 antenna violations.
     [INFO GRT-0015] Inserted 1989 diodes.
     [INFO GRT-0012] Found 565 antenna violations.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +47,14 @@ routing converged in its third round of extra iterations.
 
 The one setup miss is ``u_ring/g_bank[1].held[12]``, a read register of
 bank 1 behind the half-cycle path from the SRAM's falling-edge data, at
-the flow's estimated parasitics. The antenna repair of the global-route
-stage took over 20 minutes for each of its rounds, because every round
-of diodes reroutes incrementally with congestion, and it was still
-running when this record was written. Detailed routing, the GDS and the
-whole sign-off run of the sky130 level have not been reached.
+the flow's estimated parasitics.
+
+The stage then failed in its antenna repair. The first round put in
+1,989 diodes and left 565 violations, and the incremental reroute of the
+second round stopped on congestion (GRT-0232) after an hour in the
+stage, so no global-route database was written. The diodes went into
+the busiest part of the spine, where the routing had just converged.
+The global-route stage now skips antenna repair and leaves it to the
+rounds after detailed routing, where the router repairs locally (run
+11, not finished). Detailed routing, the GDS and the whole sign-off run
+of the sky130 level have not been reached.

@@ -111,7 +111,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - channel blocked fully
    * - 10
      - dc4b9ae
-     - global route, antenna repair running
+     - global route, stopped in antenna repair
      - -0.229 after routing repair
      - -0.2
      - +0.15

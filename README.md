@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 10 after detailed placement: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
 
-The block is **not signed off**. Run 10 places it, builds the clock trees and routes it globally with no overflow, on a 2,364.6 x 1,977.9 um die. Detailed routing, the GDS and the whole `signoff` run of the sky130 level have not finished yet, and `signoff/pending` lists each check that is open. The IHP level has run whole.
+The block is **not signed off**. Run 10 places it, builds the clock trees and routes it globally with no overflow, on a 2,364.6 x 1,977.9 um die, but the global-route stage then stopped in its antenna repair on congestion (GRT-0232). Detailed routing, the GDS and the whole `signoff` run of the sky130 level have not been reached, and `signoff/pending` lists each check that is open. The IHP level has run whole.
 
 ## RTL freeze
 
@@ -22,7 +22,7 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 |---|---|---|---|
 | `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | -0.229 ns at one endpoint (a bank 1 read register) after global routing and its repair, estimated parasitics; +0.32 ns after detailed placement | run 10 |
 | hold at ff, 1.95 V, -40 C | met | +0.15 ns after the clock tree and repair, estimated parasitics | run 10 |
-| global routing, met1 to met4 | no overflow | 0 overflowing gcells | run 10 |
+| global routing, met1 to met4 | no overflow | 0 overflowing gcells, before the stage's antenna repair, whose second round stopped on congestion | run 10 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
 | cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |

@@ -44,6 +44,8 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | clock tree | `cts_macros.tcl` | each SRAM clock pin on the nearest leaf of the register tree, through its own `clkbuf_8` where that leaf is over 150 um away |
 | clock tree | `post_cts.tcl` | SDC read again with the tree built, timing repair |
 
+The global-route stage runs with `SKIP_ANTENNA_REPAIR=1` (set in the `Makefile`), so that antenna diodes go in only after detailed routing. In run 10 the stage's own diode rounds rerouted into congestion and stopped it.
+
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
 
 ## Outline
