@@ -119,3 +119,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not routed
      - 618,427 after scan
      - global route without overflow
+   * - 11
+     - c89685a
+     - detailed route, cut by the end of the session
+     - -0.229 after routing repair
+     - -0.2
+     - +0.15
+     - 0
+     - 52 router violations at iteration 12
+     - 618,427 after scan
+     - detailed routing started

@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 10 after detailed placement: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
 
-The block is **not signed off**. Run 10 places it, builds the clock trees and routes it globally with no overflow, on a 2,364.6 x 1,977.9 um die, but the global-route stage then stopped in its antenna repair on congestion (GRT-0232). Detailed routing, the GDS and the whole `signoff` run of the sky130 level have not been reached, and `signoff/pending` lists each check that is open. The IHP level has run whole.
+The block is **not signed off**. Run 10 places it, builds the clock trees and routes it globally with no overflow, on a 2,364.6 x 1,977.9 um die, but the global-route stage then stopped in its antenna repair on congestion (GRT-0232). Run 11 reran global routing without the stage's antenna repair and took detailed routing down to 52 violations by its twelfth iteration before the session ended (`runs/r11_detailed_route.rst`). The GDS and the whole `signoff` run of the sky130 level have not been reached, and `signoff/pending` lists each check that is open. The IHP level has run whole.
 
 ## RTL freeze
 
