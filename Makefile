@@ -58,7 +58,7 @@ place: global_place
 # clock tree and timing repair
 cts: place
 	@$(STAGE) cts $(KEYS) $(KEYS)/place.key flow/config.mk flow/cts_setup.tcl flow/legalize_setup.tcl \
-	  flow/post_cts.tcl flow/cts_macros.tcl -- \
+	  flow/post_cts.tcl flow/cts_macros.tcl flow/clock_nets.tcl -- \
 	  sh -c '$(ORFS) clean_cts && $(ORFS) do-cts'
 
 # global routing with its repair
@@ -124,4 +124,4 @@ ci:
 
 # the whole sign-off of the routed block, the reference netlist and the own scripts
 signoff: finish
-	@scripts/signoff.sh
+	@FLOW_VARIANT=$(FLOW_VARIANT) scripts/signoff.sh

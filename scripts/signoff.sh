@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 log=build/signoff-steps
 rm -rf "$log"
 mkdir -p "$log"
-final=build/flow/results/sky130hd/hawea_rsp/base/6_final.odb
+variant=${FLOW_VARIANT:-base}
+final=build/flow/results/sky130hd/hawea_rsp/$variant/6_final.odb
 
 # run one step, keep its log and its verdict
 run_step() {
@@ -27,7 +28,7 @@ run_step() {
 # sky130 block, every check in both modes at every corner
 block() {
   run_step hawea_rsp taskset -c 0-7 signoff run signoff/hawea_rsp.toml -j 8 \
-    --out build/signoff/hawea_rsp
+    -D variant="$variant" --out build/signoff/hawea_rsp
 }
 
 # IHP reference netlist: the whole run, the early run and the setup check
@@ -41,7 +42,7 @@ reference() {
 
 # own scripts on the final layout, each with its failure test
 own() {
-  run_step floorplan scripts/check_floorplan.sh base 6_final
+  run_step floorplan scripts/check_floorplan.sh "$variant" 6_final
   run_step floorplan-selftest make --no-print-directory test_check_floorplan
   run_step clocks make --no-print-directory clock-report CLOCK_DB="$final"
   run_step clocks-selftest make --no-print-directory clock-report-selftest CLOCK_DB="$final"

@@ -3,7 +3,9 @@ include = "signoff/hawea_rsp.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/sky130hd/hawea_rsp/base"
+# the flow's build folder (FLOW_VARIANT); signoff run ... -D variant=NAME
+variant = "base"
+results = "build/flow/results/sky130hd/hawea_rsp/$variant"
 views = "build/flow/views"
 
 [files]

@@ -41,8 +41,9 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | placement repair | `resize_setup.tcl` | a fanout limit of 24, so that large nets get buffer trees |
 | detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, new buffers on the supply nets, and cells moved out of the channel between the basis table and the clutter map |
 | clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin, and the SRAM clock pins held off the tree builder |
-| clock tree | `cts_macros.tcl` | each SRAM clock pin on the nearest leaf of the register tree, through its own `clkbuf_8` where that leaf is over 150 um away |
-| clock tree | `post_cts.tcl` | SDC read again with the tree built, timing repair |
+| clock tree | `post_cts.tcl` | SDC read again with the tree built, then the two scripts below, then timing repair |
+| clock tree | `cts_macros.tcl` | each SRAM read clock on the net of the ungated `clk_core` tree whose arrival best matches its read registers' mean, each write clock on the nearest register leaf; a pin over 150 um from its driver gets two `clkbuf_16` of its own, one at each end of the wire |
+| clock tree | `clock_nets.tcl` | every clock net whose sinks see over 170 ps of slew at the slow corner has its sinks grouped by location (groups of at most 200 um), each group behind a copy of the net's tree buffer (or, behind a clock gate, a new buffer) |
 
 The global-route stage runs with `SKIP_ANTENNA_REPAIR=1` (set in the `Makefile`), so that antenna diodes go in only after detailed routing. In run 10 the stage's own diode rounds rerouted into congestion and stopped it.
 
