@@ -19,7 +19,7 @@ SYNTH_INPUTS = $$(flow/orfs_vars.sh VERILOG_FILES SDC_FILE LIB_FILES DONT_USE_CE
   SYNTH_HIERARCHICAL SYNTH_HDL_FRONTEND ABC_AREA ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS)
 CHECK_PLACE := flow/check_place.py --variant $(FLOW_VARIANT)
 
-.PHONY: all views synth floorplan global_place place cts global_route route finish
+.PHONY: all views synth floorplan global_place place cts global_route route finish eco
 .PHONY: check_floorplan test_check_floorplan test_check_place
 
 all: place check_floorplan
@@ -65,9 +65,12 @@ cts: place
 # Antenna diodes are left to the detailed router. In this stage each round
 # of diodes rerouted incrementally into congestion, and the second round
 # stopped it (GRT-0232, run 10).
-GRT_SETTINGS := SKIP_ANTENNA_REPAIR=1
+# The clock nets lose the tree builder's non-default rules first
+# (flow/grt_setup.tcl).
+GRT_SETTINGS := SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_setup.tcl
 global_route: cts
-	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl $(GRT_SETTINGS) -- \
+	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl \
+	  flow/grt_setup.tcl $(GRT_SETTINGS) -- \
 	  sh -c '$(ORFS) clean_route && $(ORFS) do-grt $(GRT_SETTINGS)'
 
 # detailed routing and fill cells
@@ -79,6 +82,21 @@ route: global_route
 finish: route
 	@$(STAGE) finish $(KEYS) $(KEYS)/route.key flow/config.mk -- \
 	  sh -c '$(ORFS) clean_finish && $(ORFS) do-finish do-gds'
+
+# timing ECO on the routed block, into its own variant, then its final
+# report and GDS (flow/eco.tcl). The flow's run target hides the tool's exit
+# status behind its log, so the database itself is the proof of a good run.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.10
+ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
+eco: finish
+	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl $(ECO_SETTINGS) -- \
+	  sh -c 'rm -rf $(ECO_RESULTS)/$(ECO_VARIANT) && mkdir -p $(ECO_RESULTS)/$(ECO_VARIANT) && \
+	    cp $(ECO_RESULTS)/$(FLOW_VARIANT)/5_route.sdc $(ECO_RESULTS)/$(ECO_VARIANT)/ && \
+	    env ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/$(FLOW_VARIANT) $(ECO_SETTINGS) \
+	      $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    test -f $(ECO_RESULTS)/$(ECO_VARIANT)/6_1_fill.odb && \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds'
 
 # floorplan and scan targets on the placed design
 check_floorplan: place

@@ -129,3 +129,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 52 router violations at iteration 12
      - 618,427 after scan
      - detailed routing started
+   * - 12
+     - 3263b41
+     - detailed route complete (0 violations), stopped in antenna repair
+     - -0.229 after routing repair
+     - -0.2
+     - +0.15
+     - 0
+     - 0 router violations at iteration 40; 832 antenna violations
+     - 618,427 after scan
+     - detailed routing converged, stopped in antenna repair
