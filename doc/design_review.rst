@@ -80,8 +80,9 @@ so.
      - medium
      - Each ``scan_out`` is the AND of ``test_mode`` and its chain's end
        in the RTL.
-     - every testbench run checks ``scan_out``; port-trace comparison
-       not yet written
+     - every testbench run checks ``scan_out``; the port-trace comparison
+       of the IHP and sky130 netlists (``make port-traces``, 23,769
+       cycles, every port identical)
    * - 8
      - A ``clk_cfg`` edge can coincide with a ``clk_core`` edge, so two
        netlists with other delays capture a request one core cycle apart.
@@ -89,8 +90,8 @@ so.
      - The testbench places ``clk_cfg`` edges half a core period from
        ``clk_core`` edges, and both netlists are simulated without
        delays.
-     - ``test=workload`` places the edges; port-trace comparison not
-       yet written
+     - ``test=workload`` places the edges; the port-trace comparison
+       (``make port-traces``) applies them to both netlists
    * - 9
      - The write controls of every bank face the outer gaps, so a write
        to the west bank of row 1 would run 700 um along the north
@@ -98,14 +99,16 @@ so.
      - medium
      - Each column has one shared write bus in its 40 um outer gap with a
        chip select for each bank.
-     - floorplan check (run 4); global route not yet run
+     - floorplan check (run 4); global route without overflow (runs 10
+       and 13); detailed route to 0 violations (run 12)
    * - 10
      - 101 west-edge pins and 47 write signals of row 4 need 148 routes
        through a 50 um north channel that holds about 147.
      - medium
      - The north channel is 100 um tall and the west-edge pins take the
        northern 200 um of that edge.
-     - floorplan check (run 4); global route not yet run
+     - floorplan check (run 4); global route without overflow (runs 10
+       and 13); detailed route to 0 violations (run 12)
    * - 11
      - ``rst_cfg_n`` falls just before a ``clk_core`` edge while a core
        write is under way and clears core flops asynchronously, so some
