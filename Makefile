@@ -61,13 +61,13 @@ cts: place
 	  flow/post_cts.tcl flow/cts_macros.tcl flow/clock_nets.tcl -- \
 	  sh -c '$(ORFS) clean_cts && $(ORFS) do-cts'
 
-# global routing with its repair
-# Antenna diodes are left to the detailed router. In this stage each round
-# of diodes rerouted incrementally into congestion, and the second round
-# stopped it (GRT-0232, run 10).
+# global routing with its repair and antenna diodes
 # The clock nets lose the tree builder's non-default rules first
-# (flow/grt_setup.tcl).
-GRT_SETTINGS := SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_setup.tcl
+# (flow/grt_setup.tcl). Without the rules the stage's antenna repair
+# converged (869 violations to 14 in five rounds, run 14); with them it had
+# stopped on congestion (GRT-0232, run 10), and leaving all diodes to the
+# detailed router cost a second full routing (run 13).
+GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_setup.tcl
 global_route: cts
 	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl \
 	  flow/grt_setup.tcl $(GRT_SETTINGS) -- \

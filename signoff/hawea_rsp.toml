@@ -1,6 +1,8 @@
 # Hawea-RSP on sky130hd
 include = "signoff/hawea_rsp.limits.toml"
 design = "design.json"
+# 75,000 cells, ten SRAMs and 4.7 mm2 of fill: three times each tool's time-out
+patience = 3
 
 [vars]
 # the flow's build folder (FLOW_VARIANT); signoff run ... -D variant=NAME

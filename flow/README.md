@@ -45,7 +45,7 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | clock tree | `cts_macros.tcl` | each SRAM read clock on the net of the ungated `clk_core` tree whose arrival best matches its read registers' mean, each write clock on the nearest register leaf; a pin over 150 um from its driver gets two `clkbuf_16` of its own, one at each end of the wire |
 | clock tree | `clock_nets.tcl` | every clock net whose sinks see over 170 ps of slew at the slow corner has its sinks grouped by location (groups of at most 200 um), each group behind a copy of the net's tree buffer (or, behind a clock gate, a new buffer) |
 
-The global-route stage runs with `SKIP_ANTENNA_REPAIR=1` (set in the `Makefile`), so that antenna diodes go in only after detailed routing. In run 10 the stage's own diode rounds rerouted into congestion and stopped it. Its hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12).
+The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14), and the detailed router's repair finishes the rest.
 
 `make eco` (written, not yet run) repairs setup and hold on the routed database with the final report's parasitics (`eco.tcl`), reroutes only the touched nets, and writes the final report and GDS into the variant `<variant>_eco`.
 
