@@ -139,3 +139,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 router violations at iteration 40; 832 antenna violations
      - 618,427 after scan
      - detailed routing converged, stopped in antenna repair
+   * - 13
+     - 6b11665, 1b7e550
+     - detailed route to 0 violations; stopped in the rerouting after 2,810 antenna diodes
+     - +0.067 after routing repair
+     - 0
+     - +0.151
+     - 0
+     - 0 router violations at iteration 7; 1,432 after the diodes, stopped
+     - 618,427 after scan
+     - clock trees reworked, global route with plain clock nets
+   * - 14
+     - 3b0b840 (run 13's tree)
+     - detailed route with antenna rounds (see record)
+     - +0.067 after routing repair
+     - 0
+     - +0.151
+     - 0
+     - see record
+     - 618,427 after scan
+     - antenna diodes at global route
