@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 10 after detailed placement: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
 
-The block is **not signed off**. Run 10 places it, builds the clock trees and routes it globally with no overflow, on a 2,364.6 x 1,977.9 um die, but the global-route stage then stopped in its antenna repair on congestion (GRT-0232). Run 11 reran global routing without the stage's antenna repair and took detailed routing down to 52 violations by its twelfth iteration before the session ended (`runs/r11_detailed_route.rst`). The GDS and the whole `signoff` run of the sky130 level have not been reached, and `signoff/pending` lists each check that is open. The IHP level has run whole.
+The block is **not signed off**. The clock trees were reworked in run 13 (commit 6b11665): SRAM read clocks are hung by arrival and far-flung clock nets are split, and `make clock-report` passes on the built tree. With the tree builder's non-default rules taken off the clock nets (commit 1b7e550), global routing takes 8.5 minutes with no overflow and its repair meets setup (+0.067 ns) and hold (+0.151 ns) with estimated parasitics. Detailed routing reaches 0 violations (run 12 in 40 iterations, run 13 in 7), but no run has yet come through the antenna repair that follows: run 12 stopped on a clock net (GRT-0183), run 13's 2,810 late diodes stalled the reroute, and run 14 (commit 3b0b840, diodes at global route) was in its fourth antenna round when this was written (`runs/r14_antenna_at_global_route.rst`). The GDS and the whole `signoff` run of the sky130 level have not been reached, and `signoff/pending` lists each check that is open. The IHP level has run whole.
 
 ## RTL freeze
 
@@ -20,9 +20,12 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | -0.229 ns at one endpoint (a bank 1 read register) after global routing and its repair, estimated parasitics; +0.32 ns after detailed placement | run 10 |
-| hold at ff, 1.95 V, -40 C | met | +0.15 ns after the clock tree and repair, estimated parasitics | run 10 |
-| global routing, met1 to met4 | no overflow | 0 overflowing gcells, before the stage's antenna repair, whose second round stopped on congestion | run 10 |
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | +0.067 ns after global routing and its repair, estimated parasitics (run 10: -0.229 ns at a bank 1 read register, whose SRAM was clocked 1.44 ns after it) | run 13 |
+| hold at ff, 1.95 V, -40 C | met | +0.151 ns after global routing and its repair, estimated parasitics | run 13 |
+| global routing, met1 to met4 | no overflow | 0 overflowing gcells, 5,130,301 um; the stage's antenna repair left 14 of 869 violations | runs 13 and 14 |
+| detailed routing | no violation | 0 router violations before antenna repair (run 13, iteration 7); no routed database yet | runs 12 to 14 |
+| clock-pin slew at typical | at most 150 ps | 117 ps on the built tree, estimated parasitics (run 11's tree: 434 ps) | `make clock-report`, run 13 |
+| port registers against the mean clock arrival | within 3% of the period or 500 ps | 0.281 ns at the slow corner on the built tree | `make clock-report`, run 13 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
 | cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |
@@ -33,7 +36,7 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
 | IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
 | IHP level, whole `signoff` run | every check that a synthesized netlist allows | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings and record pass; rtl passes all its comparisons, and failed only on its pending row, since removed; sdc, constrained and exceptions stop on extraction of an unplaced die and pass in `--early` | `runs/ihp_signoff.rst` |
-| port traces, IHP against sky130 | identical | identical in all 23,769 cycles on all 22 ports, both benches passing, against the synthesized sky130 netlist; not yet run on the routed one | `make port-traces` at dc4b9ae |
+| port traces, IHP against sky130 | identical | identical in all 23,769 cycles on all 22 ports, both benches passing, against the synthesized sky130 netlist; not yet run on a routed one | `make port-traces` at dc4b9ae |
 | static IR drop | under 3% per rail | not yet run (no routed block) | |
 
 The SRAM timing rests on the macros' typical-corner Liberty, the only view that the kit ships, derated by 10%, so every slack above that involves an SRAM is an estimate.
@@ -64,4 +67,4 @@ make ci
 
 `.ci/run` calls it. It runs `signoff run signoff/hawea_rsp.toml --only lock,design,bench,mutants,coverage`, the Icarus reset check and its self-test, the IHP synthesis with its setup check, self-test and `signoff --early`, the sky130 flow through detailed placement with its placement gate and self-test, `signoff --early` on the placed database, the floorplan check, and the scan shift simulation, each with its self-test. It ends with a line `N passed, N failed`.
 
-`make` builds the flow through placement; `make cts`, `make global_route`, `make route` and `make finish` continue it. Each stage runs again only when the content of its inputs changes. `make signoff` builds the final layout and then runs the whole `signoff` of both levels and every own check on it (`scripts/signoff.sh`).
+`make` builds the flow through placement; `make cts`, `make global_route`, `make route` and `make finish` continue it, and `make eco` (written, not yet run) repairs timing on the routed block. Each stage runs again only when the content of its inputs changes. `make signoff` builds the final layout and then runs the whole `signoff` of both levels and every own check on it (`scripts/signoff.sh`).
