@@ -55,3 +55,28 @@ Detailed route
     9443 2346 2050 452 216 99 59 58 58 0
     [INFO GRT-0012] Found 60 antenna violations.
     [INFO GRT-0015] Inserted 488 diodes.
+    3259 704 695 302 148 120 95 83 83 2 2 0
+    [INFO GRT-0012] Found 34 antenna violations.
+    [INFO GRT-0015] Inserted 324 diodes.
+    1908 321 241 114 74 74 6 6 0
+    [INFO GRT-0012] Found 26 antenna violations.
+    [INFO GRT-0015] Inserted 243 diodes.
+    1010 105 54 27 23 23 ...
+    [INFO GRT-0012] Found 20 antenna violations.
+    [INFO GRT-0015] Inserted 201 diodes.
+    ... 36 0
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 3926062 um.
+    Total number of vias = 554611.
+    [INFO ANT-0002] Found 11 net violations.
+    Elapsed time: 3:31:08[h:]min:sec.
+
+The flow's five rounds after routing added 2,175 diodes to the 3,637 of
+global routing, and left 11 nets over the antenna ratio (one on met4
+reads a side-area ratio of 28,960 against 18,258). The router ended with
+0 violations, and the route stage wrote ``5_route.odb``. The rounds
+saturate: the tool reports nets it cannot repair because they already
+carry diodes (GRT-0243).
+
+The flow's finish and GDS targets started on it at 01:58; their result
+and the whole sign-off run that follows are not part of this record.

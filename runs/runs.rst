@@ -151,11 +151,11 @@ before the clock tree. Area is the standard-cell area without macros.
      - clock trees reworked, global route with plain clock nets
    * - 14
      - 3b0b840 (run 13's tree)
-     - detailed route with antenna rounds (see record)
+     - detailed route, 0 violations after five antenna rounds
      - +0.067 after routing repair
      - 0
      - +0.151
      - 0
-     - see record
+     - 0 router violations; 11 antenna nets left
      - 618,427 after scan
      - antenna diodes at global route

@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 10 after detailed placement: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
 
-The block is **not signed off**. The clock trees were reworked in run 13 (commit 6b11665): SRAM read clocks are hung by arrival and far-flung clock nets are split, and `make clock-report` passes on the built tree. With the tree builder's non-default rules taken off the clock nets (commit 1b7e550), global routing takes 8.5 minutes with no overflow and its repair meets setup (+0.067 ns) and hold (+0.151 ns) with estimated parasitics. Detailed routing reaches 0 violations (run 12 in 40 iterations, run 13 in 7), but no run has yet come through the antenna repair that follows: run 12 stopped on a clock net (GRT-0183), run 13's 2,810 late diodes stalled the reroute, and run 14 (commit 3b0b840, diodes at global route) was in its fourth antenna round when this was written (`runs/r14_antenna_at_global_route.rst`). The GDS and the whole `signoff` run of the sky130 level have not been reached, and `signoff/pending` lists each check that is open. The IHP level has run whole.
+The block is **not signed off**. The clock trees were reworked in run 13 (commit 6b11665): SRAM read clocks are hung by arrival and far-flung clock nets are split, and `make clock-report` passes on the built tree. With the tree builder's non-default rules taken off the clock nets (commit 1b7e550), global routing takes 8.5 minutes with no overflow and its repair meets setup (+0.067 ns) and hold (+0.151 ns) with estimated parasitics. Detailed routing reaches 0 violations (run 12 in 40 iterations, run 13 in 7), but no run has yet come through the antenna repair that follows: run 12 stopped on a clock net (GRT-0183), run 13's 2,810 late diodes stalled the reroute, and run 14 (commit 3b0b840, diodes at global route) came through five antenna rounds to a routed database with 0 router violations and 11 nets still over the antenna ratio (`runs/r14_antenna_at_global_route.rst`). Its fill, GDS and the whole `signoff` run of the sky130 level had not finished when this was written, and `signoff/pending` lists each check that is open. The IHP level has run whole.
 
 ## RTL freeze
 
@@ -23,7 +23,7 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 | `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | +0.067 ns after global routing and its repair, estimated parasitics (run 10: -0.229 ns at a bank 1 read register, whose SRAM was clocked 1.44 ns after it) | run 13 |
 | hold at ff, 1.95 V, -40 C | met | +0.151 ns after global routing and its repair, estimated parasitics | run 13 |
 | global routing, met1 to met4 | no overflow | 0 overflowing gcells, 5,130,301 um; the stage's antenna repair left 14 of 869 violations | runs 13 and 14 |
-| detailed routing | no violation | 0 router violations before antenna repair (run 13, iteration 7); no routed database yet | runs 12 to 14 |
+| detailed routing | no violation | 0 router violations and 11 antenna nets after five antenna rounds (OpenROAD's checks, not sign-off's) | run 14 |
 | clock-pin slew at typical | at most 150 ps | 117 ps on the built tree, estimated parasitics (run 11's tree: 434 ps) | `make clock-report`, run 13 |
 | port registers against the mean clock arrival | within 3% of the period or 500 ps | 0.281 ns at the slow corner on the built tree | `make clock-report`, run 13 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
