@@ -207,7 +207,9 @@ proc clock_nets::split {net} {
       set source $net
     }
     set buffer [odb::dbInst_create $block $master "clock_split_$index"]
-    set branch [odb::dbNet_create $block "clock_split_$index"]
+    # A net named as its buffer makes the written Verilog declare one
+    # name twice, which Icarus refuses (run 14's final netlist).
+    set branch [odb::dbNet_create $block "clock_split_net_$index"]
     incr index
     $branch setSigType CLOCK
     foreach member $members {

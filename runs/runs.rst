@@ -159,3 +159,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 router violations; 11 antenna nets left
      - 618,427 after scan
      - antenna diodes at global route
+   * - 15
+     - 3b0b840 (run 14's layout, nets renamed)
+     - GDS, whole sign-off run of both modes and three corners
+     - -4.06 (ss, 7 scan-input paths), sign-off
+     - -24.8 (ss, func)
+     - -3.83 (ss, shift)
+     - 0
+     - sign-off DRC, LVS and routing pass; 11 antenna nets
+     - 724,313 (sign-off, with tree, repair and diodes)
+     - first whole sign-off run

@@ -135,6 +135,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and the chains are stitched after global placement"
 
+# the lockup latch of the chain that passes from clk_cfg to clk_core
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the scan stitcher puts a lockup latch (dlxtn) where a chain passes from clk_cfg flops to clk_core flops, so that shift holds across the two trees"
+
 # registers that synthesis merged, dropped or rebuilt
 [[retimed]]
 registers = ["u_moments.ctl[*]", "u_moments.bank_enable[*]", "u_moments.u_cordic.y[41]",

@@ -2,9 +2,9 @@
 
 Hawea-RSP is the dual-polarization moment processor of a weather radar receiver. It takes the H and V pulse series of one range gate at a time from the data mover, removes ground clutter with a regression filter whose order is chosen for each gate, forms the lag-zero, lag-one and cross autocorrelations, and returns reflectivity, velocity, spectrum width, ZDR, rhoHV and PhiDP as one 128-bit record. The block is laid out flat on sky130hd at 75 MHz with ten SRAM macros, and the same RTL is synthesized for IHP SG13G2 as the reference netlist.
 
-![Run 10 after detailed placement: H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/placement.png)
+![Run 14, routed and filled (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
 
-The block is **not signed off**. The clock trees were reworked in run 13 (commit 6b11665): SRAM read clocks are hung by arrival and far-flung clock nets are split, and `make clock-report` passes on the built tree. With the tree builder's non-default rules taken off the clock nets (commit 1b7e550), global routing takes 8.5 minutes with no overflow and its repair meets setup (+0.067 ns) and hold (+0.151 ns) with estimated parasitics. Detailed routing reaches 0 violations (run 12 in 40 iterations, run 13 in 7), but no run has yet come through the antenna repair that follows: run 12 stopped on a clock net (GRT-0183), run 13's 2,810 late diodes stalled the reroute, and run 14 (commit 3b0b840, diodes at global route) came through five antenna rounds to a routed database with 0 router violations and 11 nets still over the antenna ratio (`runs/r14_antenna_at_global_route.rst`). Its fill, GDS and the whole `signoff` run of the sky130 level had not finished when this was written, and `signoff/pending` lists each check that is open. The IHP level has run whole.
+The block is **not signed off**. Run 14 (commit 3b0b840, build folder `clka`) is routed, filled and streamed to GDS, and its whole `signoff` run (run 15, `runs/r15_signoff.rst`) passes 23 checks, DRC, LVS, routing, IR drop, gate-level simulation and equivalence among them. Five stay open in `signoff/pending` with their figures: slack (the scan inputs in `func` at -4.66 ns setup and -3.51 ns hold, and the `clk_cfg` to `clk_core` transfer in `shift` at -3.83 ns hold; every register-to-register path of `func` meets both), electrical (887 slow-corner slew misses on the long SRAM write nets), antenna (11 nets), clocks (one scan-side port register 0.658 ns from the mean) and structure (the lockup latch, since listed). The run rests on two repairs made after routing and recorded there: run 14's final database had its 39 clock-split nets renamed, and the folder's synthesis files were copied from folder `clk`, which shares them. The IHP level has run whole.
 
 ## RTL freeze
 
@@ -20,15 +20,15 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | +0.067 ns after global routing and its repair, estimated parasitics (run 10: -0.229 ns at a bank 1 read register, whose SRAM was clocked 1.44 ns after it) | run 13 |
-| hold at ff, 1.95 V, -40 C | met | +0.151 ns after global routing and its repair, estimated parasitics | run 13 |
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | missed: -4.06 ns on 7 scan-input paths (`scan_in` timed against `clk_cfg`); all other paths met, extracted parasitics | sign-off, run 15 |
+| hold at ff, 1.95 V, -40 C, every corner | met | missed: -1.33 ns (ff) and -3.51 ns (ss) on the 7 scan-input paths in `func`; -3.83 ns (ss) on 53 `clk_cfg` to `clk_core` paths in `shift` | sign-off, run 15 |
 | global routing, met1 to met4 | no overflow | 0 overflowing gcells, 5,130,301 um; the stage's antenna repair left 14 of 869 violations | runs 13 and 14 |
-| detailed routing | no violation | 0 router violations and 11 antenna nets after five antenna rounds (OpenROAD's checks, not sign-off's) | run 14 |
-| clock-pin slew at typical | at most 150 ps | 117 ps on the built tree, estimated parasitics (run 11's tree: 434 ps) | `make clock-report`, run 13 |
-| port registers against the mean clock arrival | within 3% of the period or 500 ps | 0.281 ns at the slow corner on the built tree | `make clock-report`, run 13 |
+| detailed routing, DRC and LVS | clean | routing, DRC and LVS pass; 11 nets over the antenna ratio (missed) | sign-off, run 15 |
+| clock-pin slew at typical | at most 150 ps | passes on the routed block (117 ps on the built tree, estimated; run 11's tree: 434 ps) | sign-off, run 15; `make clock-report`, run 13 |
+| port registers against the mean clock arrival | within 3% of the period or 500 ps | missed: 0.658 ns at ss for the scan-side `u_accum/operand[2][14]`, 2 of 343 over | sign-off, run 15 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
-| cells as placed | about 38,000 | 71,343 synthesized, 10 macros included (missed) | run 3 |
+| cells as placed | about 38,000 | 71,333 synthesized (missed); sign-off's size check passes under its 76,000 ceiling | run 3; sign-off, run 15 |
 | starting utilization | 46% | 46.0% with a 918.4 um spine | runs 8 to 10 |
 | aspect ratio | at most 1.5:1 | 1.20:1 (2,364.6 x 1,977.9 um) | `flow/outline.mk` |
 | scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist | `make ci` |
@@ -36,8 +36,9 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
 | IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
 | IHP level, whole `signoff` run | every check that a synthesized netlist allows | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings and record pass; rtl passes all its comparisons, and failed only on its pending row, since removed; sdc, constrained and exceptions stop on extraction of an unplaced die and pass in `--early` | `runs/ihp_signoff.rst` |
-| port traces, IHP against sky130 | identical | identical in all 23,769 cycles on all 22 ports, both benches passing, against the synthesized sky130 netlist; not yet run on a routed one | `make port-traces` at dc4b9ae |
-| static IR drop | under 3% per rail | not yet run (no routed block) | |
+| port traces, IHP against sky130 | identical | identical in every cycle of `test=workload` on every port, against the final netlist of run 14 (renamed copy) | `make port-traces`, run 15 |
+| static IR drop | under 3% per rail | 0.235% VDD, 0.228% VSS (4.2 mV), fed at the met5 straps' ends; an estimate, since the SRAMs count 4 mW each | sign-off, run 15 |
+| power | | 133.6 mW over the workload (estimate: SRAM typical views) | sign-off, run 15 |
 
 The SRAM timing rests on the macros' typical-corner Liberty, the only view that the kit ships, derated by 10%, so every slack above that involves an SRAM is an estimate.
 
