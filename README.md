@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 14, routed and filled (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
 
-The block is **not signed off**. Run 14 (commit 3b0b840, build folder `clka`) is routed, filled and streamed to GDS, and its whole `signoff` run (run 15, `runs/r15_signoff.rst`) passes 23 checks, DRC, LVS, routing, IR drop, gate-level simulation and equivalence among them. Five stay open in `signoff/pending` with their figures: slack (the scan inputs in `func` at -4.66 ns setup and -3.51 ns hold, and the `clk_cfg` to `clk_core` transfer in `shift` at -3.83 ns hold; every register-to-register path of `func` meets both), electrical (887 slow-corner slew misses on the long SRAM write nets), antenna (11 nets), clocks (one scan-side port register 0.658 ns from the mean) and structure (the lockup latch, since listed). The run rests on two repairs made after routing and recorded there: run 14's final database had its 39 clock-split nets renamed, and the folder's synthesis files were copied from folder `clk`, which shares them. The IHP level has run whole.
+The block is **not signed off**. Run 14 (commit 3b0b840, build folder `clka`) is routed, filled and streamed to GDS, and its whole `signoff` run (run 15, `runs/r15_signoff.rst`) passes 23 checks, DRC, LVS, routing, IR drop, gate-level simulation and equivalence among them. Four stay open in `signoff/pending` with their figures: slack (the scan inputs in `func` at -4.66 ns setup and -3.51 ns hold, and the `clk_cfg` to `clk_core` transfer in `shift` at -3.83 ns hold; every register-to-register path of `func` meets both), electrical (887 slow-corner slew misses on the long SRAM write nets), antenna (11 nets), clocks (one scan-side port register 0.658 ns from the mean). Structure failed in run 15 on the lockup latch, which the configuration did not list; with it listed, `signoff --only structure` passes on the same layout. The run rests on two repairs made after routing and recorded there: run 14's final database had its 39 clock-split nets renamed, and the folder's synthesis files were copied from folder `clk`, which shares them. The IHP level has run whole.
 
 ## RTL freeze
 
