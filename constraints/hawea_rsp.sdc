@@ -96,10 +96,12 @@ set_output_delay {*}$cfg -max 18.0 $register_outputs
 set_output_delay {*}$cfg -min 0.0 $register_outputs
 
 # scan ports
-# The flow times scan paths at the functional period, so the tester's 18 ns
-# of 40 ns is scaled there to the same share of a clk_core period.
+# While shifting, the tester has 18 ns of its 40 ns period, the register
+# port's budget. The flow times the scan paths at the functional period, so
+# there the tester's share (45%) is scaled to a clk_core period.
+set core_scan_budget [expr {0.45 * $core_period}]
 if {$mode eq "flow"} {
-  set scan_budget [expr {0.45 * $core_period}]
+  set scan_budget $core_scan_budget
 } else {
   set scan_budget 18.0
 }
@@ -109,15 +111,36 @@ if {$mode eq "flow"} {
 # clock gate and reset bypass, get the whole period, as in shift, where they
 # have 22 ns of the tester's 40.
 if {$mode eq "flow"} {
-  set scan_clock $core
   set static_inputs [get_ports {scan_en test_mode}]
   set scan_inputs [get_ports {scan_in[*]}]
-  set_input_delay {*}$scan_clock 0.0 $static_inputs
+  set_input_delay {*}$core 0.0 $static_inputs
+  set_input_delay {*}$core -max $scan_budget $scan_inputs
+  set_input_delay {*}$core -min 0.0 $scan_inputs
 } else {
-  set scan_clock $cfg
+  # Each scan input is timed against the clock of its chain's first flop,
+  # so that its path to that flop has one clock: the tester's edge reaches
+  # those flops through their own tree. The stitching puts the 83 clk_cfg
+  # flops at the head of chain 0 (scan_in[0]); chains 1 to 7 hold clk_core
+  # flops only.
+  set cfg_scan_inputs [get_ports {scan_en scan_in[0]}]
+  set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_input_delay {*}$cfg -max $scan_budget $cfg_scan_inputs
+  set_input_delay {*}$cfg -min 0.0 $cfg_scan_inputs
+  set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+  set_input_delay {*}$core -min 0.0 $core_scan_inputs
 }
-set_input_delay {*}$scan_clock -max $scan_budget $scan_inputs
-set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
+if {$mode eq "func"} {
+  # In func, scan_en is held low, so every scan flop loads its D pin, and
+  # scan_in[1] to scan_in[7] reach only the SCD pins of their chains' first
+  # flops: no value that they carry is ever captured. They keep the
+  # tester's 18 ns, which exceeds a clk_core period, so setup is checked one
+  # period later and hold at the usual edge. The testbench drives a random
+  # byte on scan_in in every cycle of its func runs, on the RTL and in the
+  # gate-level simulation of the final netlist, and every record matches
+  # the reference model.
+  set_multicycle_path -setup 2 -from $core_scan_inputs
+  set_multicycle_path -hold 1 -from $core_scan_inputs
+}
 set_output_delay {*}$core -max $scan_budget $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
 if {$mode eq "flow"} {
@@ -126,6 +149,23 @@ if {$mode eq "flow"} {
   # paths, and in the flow the two clocks have no common period to time
   # them by.
   set_false_path -from [concat $scan_inputs $static_inputs] -to [get_clocks clk_cfg]
+}
+if {$mode eq "shift" && $kit eq "sky130"} {
+  # While shifting, scan_en holds every scan flop's SCE pin high, so each
+  # flop loads its SCD pin and no D pin captures. The D pins of the clk_core
+  # scan flops therefore have no hold relation to clk_cfg in this mode; the
+  # scan path that crosses from clk_cfg (chain 0, through its lockup latch)
+  # ends on an SCD pin and keeps its check, and setup stays timed. The scan
+  # shift simulation of the final netlist holds scan_en high and compares
+  # every bit that leaves every chain, so a flop that took its D pin would
+  # fail it. The IHP netlist has no scan flops.
+  set core_scan_d {}
+  foreach cell [all_registers -clock clk_core -edge_triggered -cells] {
+    if {[string match "*__sdf*" [get_property $cell ref_name]]} {
+      lappend core_scan_d [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  set_false_path -hold -from [get_clocks clk_cfg] -to $core_scan_d
 }
 
 # asynchronous inputs

@@ -11,17 +11,29 @@ if {![file exists $database]} {
 read_db $database
 set block [ord::get_db_block]
 
-# return the scan flop whose SCD is on a net, looking through one buffer
-proc next_flop {net} {
+# return the scan flop whose SCD is on a net, looking through buffers and
+# delay cells, which repair puts on the scan paths of the routed netlist
+proc next_flop {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] == "SCD"} {
       return [$iterm getInst]
     }
   }
+  if {$depth >= 8} {
+    return "NULL"
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-      return [next_flop [[$inst findITerm X] getNet]]
+    if {[$iterm isInputSignal] &&
+        [regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out == "NULL"} {
+        continue
+      }
+      set flop [next_flop $out [expr {$depth + 1}]]
+      if {$flop != "NULL"} {
+        return $flop
+      }
     }
   }
   return "NULL"
