@@ -67,10 +67,14 @@ cts: place
 # converged (869 violations to 14 in five rounds, run 14); with them it had
 # stopped on congestion (GRT-0232, run 10), and leaving all diodes to the
 # detailed router cost a second full routing (run 13).
-GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_setup.tcl
+# A second repair with a 30% margin follows the stage's own
+# (flow/grt_antenna.tcl), since run 14's detailed routes still broke the
+# rule on 202 nets.
+GRT_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_setup.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_antenna.tcl
 global_route: cts
 	@$(STAGE) global_route $(KEYS) $(KEYS)/cts.key flow/config.mk flow/legalize_setup.tcl \
-	  flow/grt_setup.tcl $(GRT_SETTINGS) -- \
+	  flow/grt_setup.tcl flow/grt_antenna.tcl $(GRT_SETTINGS) -- \
 	  sh -c '$(ORFS) clean_route && $(ORFS) do-grt $(GRT_SETTINGS)'
 
 # detailed routing and fill cells
@@ -87,16 +91,12 @@ finish: route
 # report and GDS (flow/eco.tcl). The flow's run target hides the tool's exit
 # status behind its log, so the database itself is the proof of a good run.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.10
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.10 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+  ECO_PORT_SKEW_NS=0.35 ECO_ANTENNA_ROUNDS=3
 ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
 eco: finish
-	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl $(ECO_SETTINGS) -- \
-	  sh -c 'rm -rf $(ECO_RESULTS)/$(ECO_VARIANT) && mkdir -p $(ECO_RESULTS)/$(ECO_VARIANT) && \
-	    cp $(ECO_RESULTS)/$(FLOW_VARIANT)/5_route.sdc $(ECO_RESULTS)/$(ECO_VARIANT)/ && \
-	    env ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/$(FLOW_VARIANT) $(ECO_SETTINGS) \
-	      $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	    test -f $(ECO_RESULTS)/$(ECO_VARIANT)/6_1_fill.odb && \
-	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds'
+	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco.sh $(ECO_SETTINGS) -- \
+	  env $(ECO_SETTINGS) FLOW_CPUS=$(FLOW_CPUS) flow/eco.sh $(FLOW_VARIANT)
 
 # floorplan and scan targets on the placed design
 check_floorplan: place

@@ -83,6 +83,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
+# Repair slew and capacitance with room to spare. Run 14's final report
+# still found 550 slew violations at the slow corner (sign-off, with the
+# maximum RC, 887): the long write-data and address nets to the banks,
+# which the antenna diodes loaded after the repair.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/legalize_setup.tcl
 
