@@ -140,6 +140,7 @@ ci:
 
 .PHONY: signoff
 
-# the whole sign-off of the routed block, the reference netlist and the own scripts
-signoff: finish
-	@FLOW_VARIANT=$(FLOW_VARIANT) scripts/signoff.sh
+# the whole sign-off of the routed block after its ECO, the reference
+# netlist and the own scripts
+signoff: eco
+	@FLOW_VARIANT=$(FLOW_VARIANT) SIGNOFF_VARIANT=$(ECO_VARIANT) scripts/signoff.sh

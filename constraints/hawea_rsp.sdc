@@ -129,7 +129,7 @@ if {$mode eq "flow"} {
   set_input_delay {*}$core -max $scan_budget $core_scan_inputs
   set_input_delay {*}$core -min 0.0 $core_scan_inputs
 }
-if {$mode eq "func"} {
+if {$mode eq "func" && $kit eq "sky130"} {
   # In func, scan_en is held low, so every scan flop loads its D pin, and
   # scan_in[1] to scan_in[7] reach only the SCD pins of their chains' first
   # flops: no value that they carry is ever captured. They keep the
@@ -137,7 +137,8 @@ if {$mode eq "func"} {
   # period later and hold at the usual edge. The testbench drives a random
   # byte on scan_in in every cycle of its func runs, on the RTL and in the
   # gate-level simulation of the final netlist, and every record matches
-  # the reference model.
+  # the reference model. The IHP netlist has no chains, so its scan inputs
+  # reach nothing.
   set_multicycle_path -setup 2 -from $core_scan_inputs
   set_multicycle_path -hold 1 -from $core_scan_inputs
 }

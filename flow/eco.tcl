@@ -28,6 +28,9 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+# The platform's unusable cells, such as the probe cells, whose output pin
+# lies on met5 above the routing layers.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # extraction with the kit's corner rules
@@ -115,7 +118,7 @@ foreach pin_name $port_pins {
     if {$time eq "" || $mean_arrival - $time <= $limit} {
       break
     }
-    set inst [$block findInst [file dirname $pin_name]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set location [$inst getLocation]
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
@@ -177,12 +180,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set repaired [dict size $touched]
+# The detailed router stopped on run 14's routed database with DRT-1010
+# (non-orthogonal wire) on 153 nets that the ECO had not touched, all with
+# an extension point in their wire, which the router wrote itself and does
+# not read back. Every net whose wire holds one is routed again.
+set extended 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict set touched [$net getName] $net
+      incr extended
+      break
+    }
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 981 "[dict size $changed] cells new, resized or moved; [dict size $touched] nets rerouted"
+utl::info FLW 981 "[dict size $changed] cells new, resized or moved; $repaired nets of theirs and $extended with an extension point rerouted"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 5]

@@ -6,8 +6,10 @@ cd "$(dirname "$0")/.."
 log=build/signoff-steps
 rm -rf "$log"
 mkdir -p "$log"
-variant=${FLOW_VARIANT:-base}
+# the layout to judge: the ECO's variant of the flow's (make signoff)
+variant=${SIGNOFF_VARIANT:-${FLOW_VARIANT:-base}_eco}
 final=build/flow/results/sky130hd/hawea_rsp/$variant/6_final.odb
+echo "signoff: judging $final"
 
 # run one step, keep its log and its verdict
 run_step() {
