@@ -95,7 +95,7 @@ ECO_SETTINGS := ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.10 ECO_SLEW_MARGIN=20 EC
   ECO_PORT_SKEW_NS=0.35 ECO_ANTENNA_ROUNDS=3
 ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
 eco: finish
-	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco.sh $(ECO_SETTINGS) -- \
+	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco_extract.tcl flow/eco.sh $(ECO_SETTINGS) -- \
 	  env $(ECO_SETTINGS) FLOW_CPUS=$(FLOW_CPUS) flow/eco.sh $(FLOW_VARIANT)
 
 # floorplan and scan targets on the placed design

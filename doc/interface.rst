@@ -529,3 +529,16 @@ Test mode
 flip-flops directly from their pins. With ``scan_en`` also high, the
 eight scan chains shift from ``scan_in`` to ``scan_out``, clocked by
 both clock ports driven from one tester clock of at most 25 MHz.
+
+Chain 0 begins with the ``clk_cfg`` flip-flops and passes to
+``clk_core`` once, through a lockup latch; chains 1 to 7 hold
+``clk_core`` flip-flops only. The constraints give the tester 18 ns of
+its 40 ns period on ``scan_in`` and ``scan_out``, counted from the mean
+clock arrival of the clock of each chain's first flip-flop for
+``scan_in``, and of ``clk_core``, which clocks the last flip-flop of
+every chain, for ``scan_out``. Only the shift itself is timed: the
+constraints hold ``scan_en`` high in the shift mode, so the functional
+paths from ``clk_cfg`` to ``clk_core`` flip-flops have no hold check
+there. A capture cycle (``scan_en`` low, ``test_mode`` high) that
+pulses both clock ports together is timed by neither mode; pulse one
+clock port at a time for capture.

@@ -130,7 +130,13 @@ Own checks
      - ``make port-traces-selftest``, ``out_data[5]`` inverted
 
 ``make signoff`` runs these on the final layout, beside the whole
-``signoff`` run of both levels.
+``signoff`` run of both levels. On run 14's final layout the scan-shift
+self-test first traced one flop of chain 3 and stopped, since repair had
+put delay cells on the scan path; its chain tracer now looks through
+buffers and delay cells, and on that layout it broke chain 3 at its
+100th and 400th flops and the check rejected chain 3 alone. The
+port-trace self-test on the same layout named the inverted
+``out_data[5]`` (run 17).
 
 The port-trace comparison runs both netlists in Icarus with zero delay,
 except 100 fs on every flop and latch output in run-time copies of the

@@ -29,6 +29,12 @@ cp "$results/$variant/1_2_yosys.v" "$results/$variant/1_2_yosys.sdc" "$results/$
   "$results/$eco/"
 cp "$reports/$variant"/scan_*.txt "$reports/$eco/"
 
+# extraction of the source, in a session of its own
+EXTRACT_DB=$PWD/$results/$variant/6_final.odb EXTRACT_TAG=before "${orfs[@]}" FLOW_VARIANT="$eco" run \
+  RUN_SCRIPT="$PWD/flow/eco_extract.tcl" RUN_LOG_NAME_STEM=6_0_eco_extract_before
+for corner in slow fast; do
+  [ -s "$results/$eco/eco_before_$corner.spef" ] || { echo "eco: FAIL no $corner parasitics"; exit 1; }
+done
 ECO_SOURCE=$PWD/$results/$variant "${orfs[@]}" FLOW_VARIANT="$eco" run \
   RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
 # The flow's run target hides the tool's exit status behind its log, so the
@@ -37,4 +43,7 @@ ECO_SOURCE=$PWD/$results/$variant "${orfs[@]}" FLOW_VARIANT="$eco" run \
 "${orfs[@]}" FLOW_VARIANT="$eco" do-6_final.sdc do-6_report do-gds
 [ -f "$results/$eco/6_final.odb" ] && [ -f "$results/$eco/6_final.gds" ] ||
   { echo "eco: FAIL no final database or GDS in $results/$eco"; exit 1; }
+# the result against the same rules
+EXTRACT_DB=$PWD/$results/$eco/6_final.odb EXTRACT_TAG=after "${orfs[@]}" FLOW_VARIANT="$eco" run \
+  RUN_SCRIPT="$PWD/flow/eco_extract.tcl" RUN_LOG_NAME_STEM=6_0_eco_extract_after
 echo "eco: wrote $results/$eco/6_final.odb and 6_final.gds"

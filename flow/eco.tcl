@@ -1,9 +1,10 @@
 # Hawea-RSP ECO on the routed block
 #
 # Reads the routed database of the results folder ECO_SOURCE and its SDC
-# (the flow's constraints, with test_mode and scan_en free), extracts it
-# with the kit's maximum RC rules for the slow corner and its minimum rules
-# for the fast one, and then, in this order:
+# (the flow's constraints, with test_mode and scan_en free), with the
+# parasitics that flow/eco_extract.tcl extracted from it in a session of
+# its own (the kit's maximum RC rules for the slow corner, its minimum rules
+# for the fast one), and then, in this order:
 #   1. delays the clock of each clk_core port register that arrives more
 #      than ECO_PORT_SKEW_NS before the mean of the clock's registers, with
 #      a clock buffer in front of its clock pin (the specification allows
@@ -33,33 +34,19 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# extraction with the kit's corner rules
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-proc extract_corners {tag} {
-  foreach {corner rules} {slow max fast min} {
-    set file $::env(RESULTS_DIR)/eco_${tag}_$corner.spef
-    extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $file
-    read_spef -corner $corner $file
+# the parasitics of flow/eco_extract.tcl
+# The first tries on run 14 extracted in this session, and the detailed
+# router then read the wires wrongly: it stopped on 153 untouched nets with
+# DRT-1010 (non-orthogonal wire), and with those nets rerouted its first
+# pass found 697,179 violations. Rerouting one of those nets on the
+# unextracted database, in a session of its own, gave no error and 0
+# violations, so the extraction runs apart.
+foreach corner {slow fast} {
+  set spef $::env(RESULTS_DIR)/eco_before_$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 986 "no parasitics at $spef"
   }
-}
-proc report_state {label} {
-  puts "eco: $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  set file $::env(REPORTS_DIR)/eco_electrical_$label.rpt
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set count 0
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "*VIOLATED*" $line]} {
-      incr count
-    }
-  }
-  close $channel
-  puts "eco: $label slew and capacitance violations: $count"
+  read_spef -corner $corner $spef
 }
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -71,8 +58,6 @@ proc arrival {pin} {
   }
   return $time
 }
-extract_corners before
-report_state before
 
 # placement and masters before the repair
 set before [dict create]
@@ -181,11 +166,30 @@ foreach inst [$block getInsts] {
   }
 }
 set repaired [dict size $touched]
-# The detailed router stopped on run 14's routed database with DRT-1010
-# (non-orthogonal wire) on 153 nets that the ECO had not touched, all with
-# an extension point in their wire, which the router wrote itself and does
-# not read back. Every net whose wire holds one is routed again.
-set extended 0
+
+# Nets that pass over a new, resized or moved cell on li1, met1 or met2 are
+# routed again too: their wires, kept, shorted with the cells' new pins
+# (run 14's second try: 237 met1 shorts left after eight passes).
+set ::bin 2000
+proc bin_keys {x0 y0 x1 y1} {
+  set keys {}
+  for {set x [expr {min($x0, $x1) / $::bin}]} {$x <= max($x0, $x1) / $::bin} {incr x} {
+    for {set y [expr {min($y0, $y1) / $::bin}]} {$y <= max($y0, $y1) / $::bin} {incr y} {
+      lappend keys $x,$y
+    }
+  }
+  return $keys
+}
+set cell_bins [dict create]
+foreach name [dict keys $changed] {
+  set box [[$block findInst $name] getBBox]
+  foreach key [bin_keys [expr {[$box xMin] - 500}] [expr {[$box yMin] - 500}] \
+      [expr {[$box xMax] + 500}] [expr {[$box yMax] + 500}]] {
+    dict set cell_bins $key 1
+  }
+}
+set low_layers {li1 met1 met2 mcon via}
+set neighbours 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
     continue
@@ -196,36 +200,184 @@ foreach net [$block getNets] {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {1} {
+  set layer ""
+  set previous ""
+  set hit 0
+  while {!$hit} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} {
       break
     }
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] $net
-      incr extended
-      break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous eq ""} {
+        set previous $point
+      }
+      if {$layer in $low_layers} {
+        foreach key [bin_keys {*}$previous {*}$point] {
+          if {[dict exists $cell_bins $key]} {
+            set hit 1
+            break
+          }
+        }
+      }
+      set previous $point
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      if {$previous ne "" && [dict exists $cell_bins [lindex [bin_keys {*}$previous {*}$previous] 0]]} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [[$decoder getVia] getBottomLayer] : [[$decoder getTechVia] getBottomLayer]}]
+        if {[$via getName] in $low_layers} {
+          set hit 1
+        }
+      }
+      set layer [[$decoder getLayer] getName]
     }
   }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    incr neighbours
+  }
 }
+utl::info FLW 987 "$neighbours more nets pass over those cells on li1 to met2"
+
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 981 "[dict size $changed] cells new, resized or moved; $repaired nets of theirs and $extended with an extension point rerouted"
+utl::info FLW 981 "[dict size $changed] cells new, resized or moved; $repaired nets of theirs and $neighbours over them rerouted"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 5]
+# The routed database keeps the global routes of every net, and the
+# detailed router routes again every net that has them: with all of them
+# kept, the ECO's first pass on run 14 ended with 698,139 violations, its
+# new routes on top of the old. Only the rerouted nets keep theirs.
+# They are kept aside for the rounds below.
+set cleared 0
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set kept_guides [$net getName] $guides
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 985 "global routes cleared from $cleared nets that keep their wires"
+
+# the nets named in a detailed-route DRC report
+proc drc_nets {file} {
+  set names {}
+  if {![file exists $file]} {
+    return $names
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # The names keep their escaped brackets, as the database spells them.
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+# The passes stop at 15: on run 14 the last violations, shorts with kept
+# wires, stayed from the tenth pass on, and the rounds below clear them.
+set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 15]
+file delete -force $drc_report
 detailed_route {*}$route_args
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  if {![check_antennas]} {
+
+# Violations left between rerouted nets and kept wires: the nets named in
+# them get their global routes back, lose their wires and are routed
+# again, and every other net gives its global routes up, so that a round
+# routes only those nets (run 14, fourth try: the second pass otherwise
+# routed all 3,868 nets of the first again).
+for {set round 1} {$round <= 3} {incr round} {
+  set names [drc_nets $drc_report]
+  if {[llength $names] == 0} {
     break
   }
+  set named [dict create]
+  foreach name $names {
+    dict set named $name 1
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $named [$net getName]] || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set kept_guides [$net getName] $guides
+    $net clearGuides
+  }
+  set freed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && [dict exists $kept_guides $name]} {
+      foreach guide [dict get $kept_guides $name] {
+        lassign $guide layer via_layer congested x0 y0 x1 y1
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      }
+    }
+    if {[llength [$net getGuides]] == 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr freed
+  }
+  utl::info FLW 988 "routing round $round: [llength $names] nets in violations, $freed routed again"
+  if {$freed == 0} {
+    break
+  }
+  file delete -force $drc_report
+  detailed_route {*}$route_args
+}
+
+# Antenna rounds stop when a round leaves as many nets as the one before:
+# the repair cannot add to nets that already carry diodes (GRT-0243).
+set antenna_nets -1
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set count [check_antennas]
+  utl::info FLW 990 "antenna round $round: $count nets over the ratio"
+  if {$count == 0 || ($antenna_nets >= 0 && $count >= $antenna_nets)} {
+    break
+  }
+  set antenna_nets $count
   repair_antennas
+  file delete -force $drc_report
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {[llength [drc_nets $drc_report]] > 0} {
+  utl::warn FLW 989 "detailed routing left violations, see $drc_report"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -233,7 +385,3 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# the routed result, extracted again
-extract_corners after
-report_state after

@@ -45,9 +45,9 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | clock tree | `cts_macros.tcl` | each SRAM read clock on the net of the ungated `clk_core` tree whose arrival best matches its read registers' mean, each write clock on the nearest register leaf; a pin over 150 um from its driver gets two `clkbuf_16` of its own, one at each end of the wire |
 | clock tree | `clock_nets.tcl` | every clock net whose sinks see over 170 ps of slew at the slow corner has its sinks grouped by location (groups of at most 200 um), each group behind a copy of the net's tree buffer (or, behind a clock gate, a new buffer) |
 
-The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14), and the detailed router's repair finishes the rest.
+The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14). After it, `grt_antenna.tcl` (`POST_GLOBAL_ROUTE_TCL`) repairs again to 30% below each antenna limit, since run 14's detailed routes still broke the rule on 202 nets, and the detailed router's repair finishes the rest. `SLEW_MARGIN` and `CAP_MARGIN` in `config.mk` leave room for the diodes that these repairs add after the slew repair.
 
-`make eco` (written, not yet run) repairs setup and hold on the routed database with the final report's parasitics (`eco.tcl`), reroutes only the touched nets, and writes the final report and GDS into the variant `<variant>_eco`.
+`make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco.tcl` extracts the layout with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one; puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.35 ns before the mean (the specification allows 0.5 ns); repairs slew and capacitance on the extracted nets, then setup and hold with 0.1 ns margins; legalizes only the new and changed cells; destroys the wires of every touched net and of every net whose wire holds an extension point (which the detailed router wrote but stopped on when it read them back, DRT-1010), and routes them again with up to three rounds of antenna repair. `make signoff` signs off the ECO's variant.
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
 
