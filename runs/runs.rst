@@ -169,3 +169,23 @@ before the clock tree. Area is the standard-cell area without macros.
      - sign-off DRC, LVS and routing pass; 11 antenna nets
      - 724,313 (sign-off, with tree, repair and diodes)
      - first whole sign-off run
+   * - 16
+     - 3f85fa7 (ECO at 350ff44)
+     - make signoff: every stage from synthesis, the ECO, and the whole sign-off sequence
+     - +0.106 (ss, func), sign-off after the ECO
+     - 0
+     - +0.092 (ff), sign-off
+     - 0
+     - 0 router violations before the ECO; after it sign-off DRC passes, routing and LVS fail on 110 open nets, 6 antenna nets
+     - 742,776 (sign-off)
+     - first layout built by make; ECO stage; timing met
+   * - 17
+     - 56239ad to 350ff44 (run 14's layout)
+     - constraints judged by sign-off; five ECO tries, none written to a signed-off layout
+     - +0.327 (ss, func), sign-off
+     - 0 in func
+     - +0.088 (ff, func)
+     - 0
+     -
+     -
+     - constraints for the scan inputs; ECO tries

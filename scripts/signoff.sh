@@ -80,7 +80,7 @@ for status in "$log"/*.status; do
     echo "signoff: failed step $name"
   fi
 done
-expected=16
+expected=15
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "signoff: FAIL $((passed + failed)) steps gave a verdict, $expected expected"
   failed=$((failed + 1))

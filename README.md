@@ -2,9 +2,9 @@
 
 Hawea-RSP is the dual-polarization moment processor of a weather radar receiver. It takes the H and V pulse series of one range gate at a time from the data mover, removes ground clutter with a regression filter whose order is chosen for each gate, forms the lag-zero, lag-one and cross autocorrelations, and returns reflectivity, velocity, spectrum width, ZDR, rhoHV and PhiDP as one 128-bit record. The block is laid out flat on sky130hd at 75 MHz with ten SRAM macros, and the same RTL is synthesized for IHP SG13G2 as the reference netlist.
 
-![Run 14, routed and filled (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
+![Run 16 after its ECO (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
 
-The block is **not signed off**. Run 14 (commit 3b0b840, build folder `clka`) is routed, filled and streamed to GDS, and its whole `signoff` run (run 15, `runs/r15_signoff.rst`) passes 23 checks, DRC, LVS, routing, IR drop, gate-level simulation and equivalence among them. Four stay open in `signoff/pending` with their figures: slack (the scan inputs in `func` at -4.66 ns setup and -3.51 ns hold, and the `clk_cfg` to `clk_core` transfer in `shift` at -3.83 ns hold; every register-to-register path of `func` meets both), electrical (887 slow-corner slew misses on the long SRAM write nets), antenna (11 nets), clocks (one scan-side port register 0.658 ns from the mean). Structure failed in run 15 on the lockup latch, which the configuration did not list; with it listed, `signoff --only structure` passes on the same layout. The run rests on two repairs made after routing and recorded there: run 14's final database had its 39 clock-split nets renamed, and the folder's synthesis files were copied from folder `clk`, which shares them. The IHP level has run whole.
+The block is **not signed off**. Run 16 (`make signoff` from commit 3f85fa7, the ECO stage at 350ff44, build folder `base`, `runs/r16_make_signoff.rst`) rebuilt every stage from synthesis, routed the block to 0 router violations, ran the ECO stage on it and the whole sign-off sequence on the ECO's layout (`base_eco`). There `signoff` passes 22 checks, timing among them: slack in `func` and `shift` at all three corners (setup +0.106 ns, hold +0.092 ns) and the port-register skew (0.321 ns against 0.5), DRC, IR drop, gate-level simulation and equivalence. It fails routing, LVS and parasitics on 110 signal nets that the ECO left without a wire, and so the timing of those nets rests on no wire; electrical (26 slow-corner slew misses, most on one ECO buffer's net), antenna (6 nets) and record stay open; each stands in `signoff/pending`. The routed layout before the ECO (`base`) has not been signed off on its own. The constraints that removed run 15's slack misses, and the ECO's five tries on run 14's layout, are in `runs/r17_scan_constraints_and_eco.rst`. Of the own scripts on the ECO's layout, the clock report fails (`u_regs/drain` 0.428 ns from the mean against its 0.300 ns), and the rest pass with their self-tests.
 
 ## RTL freeze
 
@@ -20,25 +20,25 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | missed: -4.06 ns on 7 scan-input paths (`scan_in` timed against `clk_cfg`); all other paths met, extracted parasitics | sign-off, run 15 |
-| hold at ff, 1.95 V, -40 C, every corner | met | missed: -1.33 ns (ff) and -3.51 ns (ss) on the 7 scan-input paths in `func`; -3.83 ns (ss) on 53 `clk_cfg` to `clk_core` paths in `shift` | sign-off, run 15 |
-| global routing, met1 to met4 | no overflow | 0 overflowing gcells, 5,130,301 um; the stage's antenna repair left 14 of 869 violations | runs 13 and 14 |
-| detailed routing, DRC and LVS | clean | routing, DRC and LVS pass; 11 nets over the antenna ratio (missed) | sign-off, run 15 |
-| clock-pin slew at typical | at most 150 ps | passes on the routed block (117 ps on the built tree, estimated; run 11's tree: 434 ps) | sign-off, run 15; `make clock-report`, run 13 |
-| port registers against the mean clock arrival | within 3% of the period or 500 ps | missed: 0.658 ns at ss for the scan-side `u_accum/operand[2][14]`, 2 of 343 over | sign-off, run 15 |
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | met: +0.106 ns (`func`), +0.382 ns (`shift`), extracted parasitics; 110 nets that the ECO left open have no parasitics | sign-off, run 16 |
+| hold at ff, 1.95 V, -40 C, every corner | met | met: +0.092 ns (ff), +0.152 ns (tt), +0.314 ns (ss), both modes, with the same caveat | sign-off, run 16 |
+| global routing, met1 to met4 | no overflow | 0 overflowing gcells, 5,174,986 um; the stage's antenna repairs left 3 nets over the ratio | run 16 |
+| detailed routing, DRC and LVS | clean | missed: before the ECO 0 router violations (run 16); after it DRC passes, and routing and LVS fail on 110 open nets; 6 nets over the antenna ratio. Run 15 (run 14's layout, no ECO): routing, DRC and LVS pass, 11 antenna nets | sign-off, runs 15 and 16 |
+| clock-pin slew at typical | at most 150 ps | 130 ps on the ECO's layout (run 11's tree: 434 ps) | sign-off, run 16 |
+| port registers against the mean clock arrival | within 3% of the period or 500 ps | met: 0.321 ns at ss (`u_regs/drain`), after the ECO's clock buffers in front of four early port registers (run 15: 0.658 ns) | sign-off, run 16 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
-| cells as placed | about 38,000 | 71,333 synthesized (missed); sign-off's size check passes under its 76,000 ceiling | run 3; sign-off, run 15 |
+| cells as placed | about 38,000 | 71,333 synthesized, 84,964 placed by sign-off's count (missed); sign-off's size check passes under its 76,000 ceiling | run 3; sign-off, run 16 |
 | starting utilization | 46% | 46.0% with a 918.4 um spine | runs 8 to 10 |
 | aspect ratio | at most 1.5:1 | 1.20:1 (2,364.6 x 1,977.9 um) | `flow/outline.mk` |
-| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist | `make ci` |
+| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist and of the ECO's final netlist, and its self-test rejects a broken chain 3 in both | `make ci`; `make signoff`, run 16 |
 | line and branch coverage | 90% | 99.65% and 99.61% | `signoff --only coverage`, commit 3dc9b02 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
 | IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
 | IHP level, whole `signoff` run | every check that a synthesized netlist allows | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings and record pass; rtl passes all its comparisons, and failed only on its pending row, since removed; sdc, constrained and exceptions stop on extraction of an unplaced die and pass in `--early` | `runs/ihp_signoff.rst` |
-| port traces, IHP against sky130 | identical | identical in every cycle of `test=workload` on every port, against the final netlist of run 14 (renamed copy) | `make port-traces`, run 15 |
-| static IR drop | under 3% per rail | 0.235% VDD, 0.228% VSS (4.2 mV), fed at the met5 straps' ends; an estimate, since the SRAMs count 4 mW each | sign-off, run 15 |
-| power | | 133.6 mW over the workload (estimate: SRAM typical views) | sign-off, run 15 |
+| port traces, IHP against sky130 | identical | identical in every cycle of `test=workload` on every port, against the final netlist of run 16 after its ECO; the self-test named the inverted `out_data[5]` | `make signoff`, run 16 |
+| static IR drop | under 3% per rail | 0.236% (4.24 mV), fed at the met5 straps' ends; an estimate, since the SRAMs count 4 mW each | sign-off, run 16 |
+| power | | 134.2 mW over the workload (estimate: SRAM typical views) | sign-off, run 16 |
 
 The SRAM timing rests on the macros' typical-corner Liberty, the only view that the kit ships, derated by 10%, so every slack above that involves an SRAM is an estimate.
 
