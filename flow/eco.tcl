@@ -59,6 +59,44 @@ proc arrival {pin} {
   return $time
 }
 
+# the global routes of every net as routed, for nets that must be routed
+# again at the end
+proc saved_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $guides
+}
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer congested x0 y0 x1 y1
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+set routed_guides [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+    dict set routed_guides [$net getName] [saved_guides $net]
+  }
+}
+
+# nets with two or more connections and no wire
+proc unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # placement and masters before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -302,6 +340,13 @@ set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 # The passes stop at 15: on run 14 the last violations, shorts with kept
 # wires, stayed from the tenth pass on, and the rounds below clear them.
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 15]
+set unguided 0
+foreach net [unwired_nets $block] {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+utl::info FLW 991 "$unguided nets without a wire have no global route before detailed routing"
 file delete -force $drc_report
 detailed_route {*}$route_args
 
@@ -377,6 +422,55 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {[llength [drc_nets $drc_report]] > 0} {
   utl::warn FLW 989 "detailed routing left violations, see $drc_report"
+}
+
+# Run 16's ECO left 110 nets without a wire, 104 of them on cells that it
+# had neither moved nor added. Nets still without a wire get back their
+# global routes (their own, or those they had before the ECO), every other
+# net gives its routes up, and the router routes them.
+for {set round 1} {$round <= 2} {incr round} {
+  set unwired [unwired_nets $block]
+  utl::info FLW 992 "open round $round: [llength $unwired] nets without a wire"
+  if {[llength $unwired] == 0} {
+    break
+  }
+  set open_names [dict create]
+  foreach net $unwired {
+    dict set open_names [$net getName] 1
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $open_names [$net getName]] || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    dict set kept_guides [$net getName] [saved_guides $net]
+    $net clearGuides
+  }
+  set guided 0
+  foreach net $unwired {
+    set name [$net getName]
+    if {[llength [$net getGuides]] == 0 && [dict exists $kept_guides $name]} {
+      restore_guides $net [dict get $kept_guides $name]
+    }
+    if {[llength [$net getGuides]] == 0 && [dict exists $routed_guides $name]} {
+      restore_guides $net [dict get $routed_guides $name]
+    }
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  utl::info FLW 993 "open round $round: $guided of them routed from their global routes"
+  if {$guided == 0} {
+    break
+  }
+  file delete -force $drc_report
+  detailed_route {*}$route_args
+}
+set unwired [unwired_nets $block]
+if {[llength $unwired] > 0} {
+  utl::warn FLW 994 "[llength $unwired] nets are left without a wire, e.g. [[lindex $unwired 0] getName]"
+}
+if {[llength [drc_nets $drc_report]] > 0} {
+  utl::warn FLW 995 "the last detailed routing left violations, see $drc_report"
 }
 
 filler_placement $::env(FILL_CELLS)
