@@ -189,3 +189,13 @@ before the clock tree. Area is the standard-cell area without macros.
      -
      -
      - constraints for the scan inputs; ECO tries
+   * - 18
+     - 8c64c06
+     - make signoff: the ECO stage with open-net rounds, and the whole sign-off sequence
+     - +0.111 (ss, func), sign-off
+     - 0
+     - +0.092 (ff), sign-off
+     - 0
+     - no open nets; 45 routing violations, 26 shorts, 3 DRC spacing errors, 9 antenna nets
+     - 742,780 (sign-off)
+     - open nets routed again; timing and clocks met

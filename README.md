@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 16 after its ECO (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
 
-The block is **not signed off**. Run 16 (`make signoff` from commit 3f85fa7, the ECO stage at 350ff44, build folder `base`, `runs/r16_make_signoff.rst`) rebuilt every stage from synthesis, routed the block to 0 router violations, ran the ECO stage on it and the whole sign-off sequence on the ECO's layout (`base_eco`). There `signoff` passes 22 checks, timing among them: slack in `func` and `shift` at all three corners (setup +0.106 ns, hold +0.092 ns) and the port-register skew (0.321 ns against 0.5), DRC, IR drop, gate-level simulation and equivalence. It fails routing, LVS and parasitics on 110 signal nets that the ECO left without a wire, and so the timing of those nets rests on no wire; electrical (26 slow-corner slew misses, most on one ECO buffer's net), antenna (6 nets) and record stay open; each stands in `signoff/pending`. The routed layout before the ECO (`base`) has not been signed off on its own. The constraints that removed run 15's slack misses, and the ECO's five tries on run 14's layout, are in `runs/r17_scan_constraints_and_eco.rst`. Of the own scripts on the ECO's layout, the clock report fails (`u_regs/drain` 0.428 ns from the mean against its 0.300 ns), and the rest pass with their self-tests.
+The block is **not signed off**. Run 16 (`make signoff` from commit 3f85fa7, the ECO stage at 350ff44, build folder `base`, `runs/r16_make_signoff.rst`) rebuilt every stage from synthesis, routed the block to 0 router violations, ran the ECO stage and the whole sign-off sequence on the ECO's layout (`base_eco`); the ECO left 110 nets without a wire. Run 18 (`make signoff` at 8c64c06, `runs/r18_eco_open_nets.rst`) reran only the ECO, which now routes such nets again, and the sign-off sequence. On run 18's layout `signoff` passes 23 checks: slack in `func` and `shift` at all three corners (setup +0.111 ns, hold +0.092 ns), clocks (port-register skew 0.321 ns against 0.5), IR drop, gate-level simulation, equivalence and crossings among them. It fails DRC on 3 spacing errors and leaves routing (45 violations, 26 shorts), LVS (13 shorts), electrical (35 slow-corner slew misses, the worst on one ECO buffer's net), antenna (9 nets) and record open, each with its figure in `signoff/pending`. The routed layout before the ECO (`base`) has not been signed off on its own. The constraints that removed run 15's slack misses, and the ECO's first tries on run 14's layout, are in `runs/r17_scan_constraints_and_eco.rst`. Of the own scripts on the ECO's layout, the clock report fails (`u_regs/drain` 0.428 ns from the mean against its own 0.300 ns), and the rest pass with their self-tests.
 
 ## RTL freeze
 
@@ -20,12 +20,12 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | met: +0.106 ns (`func`), +0.382 ns (`shift`), extracted parasitics; 110 nets that the ECO left open have no parasitics | sign-off, run 16 |
-| hold at ff, 1.95 V, -40 C, every corner | met | met: +0.092 ns (ff), +0.152 ns (tt), +0.314 ns (ss), both modes, with the same caveat | sign-off, run 16 |
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | met: +0.111 ns (`func`), extracted parasitics on every net; the layout still has shorts (see routing) | sign-off, run 18 |
+| hold at ff, 1.95 V, -40 C, every corner | met | met: +0.092 ns (ff), both modes, with the same caveat | sign-off, run 18 |
 | global routing, met1 to met4 | no overflow | 0 overflowing gcells, 5,174,986 um; the stage's antenna repairs left 3 nets over the ratio | run 16 |
-| detailed routing, DRC and LVS | clean | missed: before the ECO 0 router violations (run 16); after it DRC passes, and routing and LVS fail on 110 open nets; 6 nets over the antenna ratio. Run 15 (run 14's layout, no ECO): routing, DRC and LVS pass, 11 antenna nets | sign-off, runs 15 and 16 |
+| detailed routing, DRC and LVS | clean | missed: before the ECO 0 router violations (run 16); after run 18's ECO no open net, but 45 routing violations, 26 shorts (13 in LVS), 3 DRC spacing errors and 9 nets over the antenna ratio. Run 15 (run 14's layout, no ECO): routing, DRC and LVS pass, 11 antenna nets | sign-off, runs 15, 16 and 18 |
 | clock-pin slew at typical | at most 150 ps | 130 ps on the ECO's layout (run 11's tree: 434 ps) | sign-off, run 16 |
-| port registers against the mean clock arrival | within 3% of the period or 500 ps | met: 0.321 ns at ss (`u_regs/drain`), after the ECO's clock buffers in front of four early port registers (run 15: 0.658 ns) | sign-off, run 16 |
+| port registers against the mean clock arrival | within 3% of the period or 500 ps | met: 0.321 ns at ss (`u_regs/drain`), after the ECO's clock buffers in front of four early port registers (run 15: 0.658 ns) | sign-off, runs 16 and 18 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
 | cells as placed | about 38,000 | 71,333 synthesized, 84,964 placed by sign-off's count (missed); sign-off's size check passes under its 76,000 ceiling | run 3; sign-off, run 16 |
