@@ -11,11 +11,21 @@
 #      500 ps at port registers of a block with macros);
 #   2. repairs slew and capacitance on the extracted nets, which carry the
 #      antenna diodes that the routing stage added after the flow's repair;
-#   3. repairs setup and hold with margins;
-#   4. legalizes the new and changed cells only, destroys the wires of every
-#      touched net, and routes them again, with antenna repair and fill.
+#   3. repairs setup and hold with margins, then upsizes the buffers that
+#      still drive a slew miss and buffers the SRAM outputs that still drive
+#      too much;
+#   4. legalizes the new and changed cells only, then routes the whole
+#      block again on the same placement: global route, antenna repair with
+#      a margin, detailed route, and rounds of antenna repair.
+# Nets that the repairs leave alone keep their extracted parasitics; nets
+# that they change or add are estimated from the placement.
 # Writes 6_1_fill.odb and its SDC into this variant's results, for the flow's
 # final report and GDS (make eco).
+#
+# Step 4 routed only the touched nets up to run 18, and kept every other
+# wire. That left shorts against kept wires in every try (run 18: 51 after
+# the last detailed route, 26 shorts and 3 DRC spacing errors at sign-off),
+# so the ECO now routes every signal net again from a new global route.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,6 +44,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Fillers go first: removing them afterwards leaves the estimator with
+# changed nets, and repair_design then stops (EST-0104).
+remove_fillers
+# Every net is estimated from the placement first, and the parasitics of
+# flow/eco_extract.tcl then replace the estimates. The repairs estimate the
+# nets that they change or add from the placement, and leave the others
+# with their extracted parasitics. Without the estimates, run 18's repair
+# saw no wire on its new nets ("no estimated parasitics. Using wire load
+# models", EST-0027) and put clkbuf_1 cells on wires of up to 940 um:
+# 4.93 ns of slew at sign-off.
+estimate_parasitics -placement
 # the parasitics of flow/eco_extract.tcl
 # The first tries on run 14 extracted in this session, and the detailed
 # router then read the wires wrongly: it stopped on 153 untouched nets with
@@ -59,30 +80,6 @@ proc arrival {pin} {
   return $time
 }
 
-# the global routes of every net as routed, for nets that must be routed
-# again at the end
-proc saved_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $guides
-}
-proc restore_guides {net guides} {
-  foreach guide $guides {
-    lassign $guide layer via_layer congested x0 y0 x1 y1
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-  }
-}
-set routed_guides [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
-    dict set routed_guides [$net getName] [saved_guides $net]
-  }
-}
-
 # nets with two or more connections and no wire
 proc unwired_nets {block} {
   set nets {}
@@ -103,8 +100,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
 
 # 1. port registers of clk_core against the mean arrival
 # Port registers: those that the data mover ports and the scan ports of
@@ -160,6 +155,98 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# 2b. after the timing repair, since an edit outside the repair commands
+# leaves the estimator with changed nets and a later repair then stops
+# (EST-0104)
+# The pins of a violators' report: the first word of each VIOLATED line.
+proc violating_pins {check} {
+  set file $::env(REPORTS_DIR)/eco_$check.rpt
+  report_check_types -$check -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+proc driver_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return ""
+  }
+  if {[get_property $pin direction] eq "output"} {
+    return $pin
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# Run 18 left slew misses that repair_design had counted as repaired: a
+# buf_6 that drives 22 antenna diodes (1.64 ns at the slow corner) and a
+# buf_2 on a 680 um wire (1.56 ns). Each buffer that still drives a slew
+# miss is upsized two steps, in up to three rounds. The SRAM pins are left
+# out: their own 0.04 ns limit is not the specification's (see the SRAM
+# pin entries of the sign-off configuration).
+set sizes {sky130_fd_sc_hd__buf_ {1 2 4 6 8 12 16} sky130_fd_sc_hd__clkbuf_ {1 2 4 8 16}}
+for {set round 1} {$round <= 3} {incr round} {
+  set upsized 0
+  set drivers {}
+  foreach pin_name [violating_pins max_slew] {
+    if {[string match */u_macro/* $pin_name]} {
+      continue
+    }
+    set driver [driver_of $pin_name]
+    if {$driver ne ""} {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  foreach driver [lsort -unique $drivers] {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $cell ref_name]
+    foreach {prefix steps} $sizes {
+      if {[regexp "^${prefix}(\\d+)\$" $master -> size]} {
+        set index [lsearch -exact $steps $size]
+        set bigger [lindex $steps [expr {min($index + 2, [llength $steps] - 1)}]]
+        if {$index >= 0 && $bigger != $size} {
+          replace_cell $cell $prefix$bigger
+          utl::info FLW 976 "slew round $round: [get_full_name $cell] from $master to $prefix$bigger"
+          incr upsized
+        }
+      }
+    }
+  }
+  if {$upsized == 0} {
+    break
+  }
+}
+# An SRAM output that drives more than its limit gets a buffer at the pin
+# (run 18: u_filter/u_table/u_macro/dout0[9], 32 fF against 27.56 fF).
+# (Without -buffer_name, insert_buffer crashed here in makeNewInstName.)
+set dout_buffers 0
+foreach pin_name [violating_pins max_capacitance] {
+  if {![string match */u_macro/dout* $pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_dout_buffer_$dout_buffers -net_name eco_dout_net_$dout_buffers
+  utl::info FLW 977 "$pin_name: buffer eco_dout_buffer_$dout_buffers at the pin for [llength $loads] loads"
+  incr dout_buffers
+}
+
 # 4. legalize the new and changed cells only
 set changed [dict create]
 foreach inst [$block getInsts] {
@@ -180,230 +267,39 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_connect
+utl::info FLW 981 "[dict size $changed] cells new, resized or moved"
 
-# nets whose pins changed or moved lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set new [expr {![dict exists $before $name]}]
-  if {!$new} {
-    lassign [dict get $before $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set repaired [dict size $touched]
-
-# Nets that pass over a new, resized or moved cell on li1, met1 or met2 are
-# routed again too: their wires, kept, shorted with the cells' new pins
-# (run 14's second try: 237 met1 shorts left after eight passes).
-set ::bin 2000
-proc bin_keys {x0 y0 x1 y1} {
-  set keys {}
-  for {set x [expr {min($x0, $x1) / $::bin}]} {$x <= max($x0, $x1) / $::bin} {incr x} {
-    for {set y [expr {min($y0, $y1) / $::bin}]} {$y <= max($y0, $y1) / $::bin} {incr y} {
-      lappend keys $x,$y
-    }
-  }
-  return $keys
-}
-set cell_bins [dict create]
-foreach name [dict keys $changed] {
-  set box [[$block findInst $name] getBBox]
-  foreach key [bin_keys [expr {[$box xMin] - 500}] [expr {[$box yMin] - 500}] \
-      [expr {[$box xMax] + 500}] [expr {[$box yMax] + 500}]] {
-    dict set cell_bins $key 1
-  }
-}
-set low_layers {li1 met1 met2 mcon via}
-set neighbours 0
+# Every signal net loses its wires and its global routes, and the block is
+# routed again as the routing stage routes it.
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+  if {[$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set previous ""
-  set hit 0
-  while {!$hit} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
-        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set layer [[$decoder getLayer] getName]
-      set previous ""
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous eq ""} {
-        set previous $point
-      }
-      if {$layer in $low_layers} {
-        foreach key [bin_keys {*}$previous {*}$point] {
-          if {[dict exists $cell_bins $key]} {
-            set hit 1
-            break
-          }
-        }
-      }
-      set previous $point
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      if {$previous ne "" && [dict exists $cell_bins [lindex [bin_keys {*}$previous {*}$previous] 0]]} {
-        set via [expr {$op == $odb::dbWireDecoder_VIA ? [[$decoder getVia] getBottomLayer] : [[$decoder getTechVia] getBottomLayer]}]
-        if {[$via getName] in $low_layers} {
-          set hit 1
-        }
-      }
-      set layer [[$decoder getLayer] getName]
-    }
-  }
-  if {$hit} {
-    dict set touched [$net getName] $net
-    incr neighbours
-  }
-}
-utl::info FLW 987 "$neighbours more nets pass over those cells on li1 to met2"
-
-foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
+  $net clearGuides
 }
-utl::info FLW 981 "[dict size $changed] cells new, resized or moved; $repaired nets of theirs and $neighbours over them rerouted"
-global_route -end_incremental
+utl::info FLW 985 "wires destroyed on $destroyed signal nets"
 
-# The routed database keeps the global routes of every net, and the
-# detailed router routes again every net that has them: with all of them
-# kept, the ECO's first pass on run 14 ended with 698,139 violations, its
-# new routes on top of the old. Only the rerouted nets keep theirs.
-# They are kept aside for the rounds below.
-set cleared 0
-set kept_guides [dict create]
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-    incr cleared
-  }
-}
-utl::info FLW 985 "global routes cleared from $cleared nets that keep their wires"
-
-# the nets named in a detailed-route DRC report
-proc drc_nets {file} {
-  set names {}
-  if {![file exists $file]} {
-    return $names
-  }
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      # The names keep their escaped brackets, as the database spells them.
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          lappend names [string range $source 4 end]
-        }
-      }
-    }
-  }
-  close $channel
-  return [lsort -unique $names]
-}
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# the routing stage's second antenna repair (flow/grt_antenna.tcl)
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-# The passes stop at 15: on run 14 the last violations, shorts with kept
-# wires, stayed from the tenth pass on, and the rounds below clear them.
-set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 15]
-set unguided 0
-foreach net [unwired_nets $block] {
-  if {[llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-utl::info FLW 991 "$unguided nets without a wire have no global route before detailed routing"
-file delete -force $drc_report
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
-
-# Violations left between rerouted nets and kept wires: the nets named in
-# them get their global routes back, lose their wires and are routed
-# again, and every other net gives its global routes up, so that a round
-# routes only those nets (run 14, fourth try: the second pass otherwise
-# routed all 3,868 nets of the first again).
-for {set round 1} {$round <= 3} {incr round} {
-  set names [drc_nets $drc_report]
-  if {[llength $names] == 0} {
-    break
-  }
-  set named [dict create]
-  foreach name $names {
-    dict set named $name 1
-  }
-  foreach net [$block getNets] {
-    if {[dict exists $named [$net getName]] || [llength [$net getGuides]] == 0} {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-  }
-  set freed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getGuides]] == 0 && [dict exists $kept_guides $name]} {
-      foreach guide [dict get $kept_guides $name] {
-        lassign $guide layer via_layer congested x0 y0 x1 y1
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-      }
-    }
-    if {[llength [$net getGuides]] == 0} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr freed
-  }
-  utl::info FLW 988 "routing round $round: [llength $names] nets in violations, $freed routed again"
-  if {$freed == 0} {
-    break
-  }
-  file delete -force $drc_report
-  detailed_route {*}$route_args
-}
 
 # Antenna rounds stop when a round leaves as many nets as the one before:
 # the repair cannot add to nets that already carry diodes (GRT-0243).
@@ -416,61 +312,25 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   }
   set antenna_nets $count
   repair_antennas
-  file delete -force $drc_report
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {[llength [drc_nets $drc_report]] > 0} {
-  utl::warn FLW 989 "detailed routing left violations, see $drc_report"
-}
 
-# Run 16's ECO left 110 nets without a wire, 104 of them on cells that it
-# had neither moved nor added. Nets still without a wire get back their
-# global routes (their own, or those they had before the ECO), every other
-# net gives its routes up, and the router routes them.
-for {set round 1} {$round <= 2} {incr round} {
-  set unwired [unwired_nets $block]
-  utl::info FLW 992 "open round $round: [llength $unwired] nets without a wire"
-  if {[llength $unwired] == 0} {
-    break
-  }
-  set open_names [dict create]
-  foreach net $unwired {
-    dict set open_names [$net getName] 1
-  }
-  foreach net [$block getNets] {
-    if {[dict exists $open_names [$net getName]] || [llength [$net getGuides]] == 0} {
-      continue
-    }
-    dict set kept_guides [$net getName] [saved_guides $net]
-    $net clearGuides
-  }
-  set guided 0
-  foreach net $unwired {
-    set name [$net getName]
-    if {[llength [$net getGuides]] == 0 && [dict exists $kept_guides $name]} {
-      restore_guides $net [dict get $kept_guides $name]
-    }
-    if {[llength [$net getGuides]] == 0 && [dict exists $routed_guides $name]} {
-      restore_guides $net [dict get $routed_guides $name]
-    }
-    if {[llength [$net getGuides]] > 0} {
-      incr guided
+# the router's own count of violations left in the last pass
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
     }
   }
-  utl::info FLW 993 "open round $round: $guided of them routed from their global routes"
-  if {$guided == 0} {
-    break
-  }
-  file delete -force $drc_report
-  detailed_route {*}$route_args
+  close $channel
 }
+utl::info FLW 989 "the last detailed routing left $violations violations ($drc_report)"
 set unwired [unwired_nets $block]
 if {[llength $unwired] > 0} {
   utl::warn FLW 994 "[llength $unwired] nets are left without a wire, e.g. [[lindex $unwired 0] getName]"
-}
-if {[llength [drc_nets $drc_report]] > 0} {
-  utl::warn FLW 995 "the last detailed routing left violations, see $drc_report"
 }
 
 filler_placement $::env(FILL_CELLS)
