@@ -91,7 +91,7 @@ finish: route
 # report and GDS (flow/eco.tcl). The flow's run target hides the tool's exit
 # status behind its log, so the database itself is the proof of a good run.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.10 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.10 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
   ECO_PORT_SKEW_NS=0.35 ECO_ANTENNA_ROUNDS=3
 ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
 eco: finish

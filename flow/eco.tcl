@@ -14,9 +14,9 @@
 #   3. repairs setup and hold with margins, then upsizes the buffers that
 #      still drive a slew miss and buffers the SRAM outputs that still drive
 #      too much;
-#   4. legalizes the new and changed cells only, then routes the whole
-#      block again on the same placement: global route, antenna repair with
-#      a margin, detailed route, and rounds of antenna repair.
+#   4. legalizes the new and changed cells only, routes the changed nets
+#      globally, and then routes the whole block again in detail along the
+#      global routes, with rounds of antenna repair.
 # Nets that the repairs leave alone keep their extracted parasitics; nets
 # that they change or add are estimated from the placement.
 # Writes 6_1_fill.odb and its SDC into this variant's results, for the flow's
@@ -25,7 +25,7 @@
 # Step 4 routed only the touched nets up to run 18, and kept every other
 # wire. That left shorts against kept wires in every try (run 18: 51 after
 # the last detailed route, 26 shorts and 3 DRC spacing errors at sign-off),
-# so the ECO now routes every signal net again from a new global route.
+# so the ECO now routes every signal net again in detail.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -93,6 +93,32 @@ proc unwired_nets {block} {
   }
   return $nets
 }
+
+# The global routes of every net as routed. The detailed route at the end
+# follows them, so that the wires, and the parasitics that the repairs
+# judged, stay close to the routed block's.
+proc saved_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $guides
+}
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer congested x0 y0 x1 y1
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+set routed_guides [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+    dict set routed_guides [$net getName] [saved_guides $net]
+  }
+}
+global_route -start_incremental
 
 # placement and masters before the repair
 set before [dict create]
@@ -190,17 +216,14 @@ proc driver_of {pin_name} {
 # Run 18 left slew misses that repair_design had counted as repaired: a
 # buf_6 that drives 22 antenna diodes (1.64 ns at the slow corner) and a
 # buf_2 on a 680 um wire (1.56 ns). Each buffer that still drives a slew
-# miss is upsized two steps, in up to three rounds. The SRAM pins are left
-# out: their own 0.04 ns limit is not the specification's (see the SRAM
-# pin entries of the sign-off configuration).
+# miss is upsized two steps, in up to three rounds. The flow's SRAM views
+# have no pin limit of their own (flow/sram_views.sh), so the SRAM inputs
+# are held to the SDC's limit, as sign-off holds them.
 set sizes {sky130_fd_sc_hd__buf_ {1 2 4 6 8 12 16} sky130_fd_sc_hd__clkbuf_ {1 2 4 8 16}}
 for {set round 1} {$round <= 3} {incr round} {
   set upsized 0
   set drivers {}
   foreach pin_name [violating_pins max_slew] {
-    if {[string match */u_macro/* $pin_name]} {
-      continue
-    }
     set driver [driver_of $pin_name]
     if {$driver ne ""} {
       lappend drivers [get_full_name $driver]
@@ -275,8 +298,15 @@ foreach inst $locked {
 global_connect
 utl::info FLW 981 "[dict size $changed] cells new, resized or moved"
 
-# Every signal net loses its wires and its global routes, and the block is
-# routed again as the routing stage routes it.
+# The global router routes the nets whose pins the repairs changed or
+# moved, and every other net keeps its global route. Every signal net then
+# loses its wires, and the detailed router routes the whole block again
+# along those global routes.
+# Run 19 routed the block from a new global route instead: the detailed
+# route came out clean, but one SRAM read net took another way (0.19 pF
+# extracted before, 0.27 pF after) and its path lost 0.40 ns, to -0.283 ns
+# at sign-off.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -286,16 +316,40 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
-  $net clearGuides
 }
 utl::info FLW 985 "wires destroyed on $destroyed signal nets"
-
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
-  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# the routing stage's second antenna repair (flow/grt_antenna.tcl)
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# A net without a global route would not be routed (run 18: 38 such nets
+# after the incremental global route). Such a net gets its routes from
+# before the ECO; if any is still without, the whole block is routed
+# globally again, as the routing stage does.
+set unguided {}
+set restored 0
+foreach net [unwired_nets $block] {
+  if {[llength [$net getGuides]] > 0} {
+    continue
+  }
+  if {[dict exists $routed_guides [$net getName]]} {
+    restore_guides $net [dict get $routed_guides [$net getName]]
+    incr restored
+  } else {
+    lappend unguided $net
+  }
+}
+utl::info FLW 991 "$restored nets without a global route got their routes from before the ECO; [llength $unguided] have none"
+if {[llength $unguided] > 0} {
+  utl::warn FLW 996 "[llength $unguided] nets have no global route, e.g. [[lindex $unguided 0] getName]: the block is routed globally again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      $net clearGuides
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_new.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  # the routing stage's second antenna repair (flow/grt_antenna.tcl)
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
 
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]

@@ -199,3 +199,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - no open nets; 45 routing violations, 26 shorts, 3 DRC spacing errors, 9 antenna nets
      - 742,780 (sign-off)
      - open nets routed again; timing and clocks met
+   * - 19
+     - 657827e
+     - make signoff: the ECO routes the whole block again from a new global route; the whole sign-off sequence
+     - -0.283 (ss, func), sign-off
+     - -0.283
+     - +0.013 (tt), sign-off
+     - 0
+     - routing, DRC and LVS clean; 5 antenna nets; clock-pin slew 169.6 ps at typical
+     - 749,830 (sign-off)
+     - r19_eco_full_reroute.rst

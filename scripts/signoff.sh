@@ -27,10 +27,15 @@ run_step() {
   grep -h "^SIGNOFF " "$log/$name.log" | tail -n 1
 }
 
-# sky130 block, every check in both modes at every corner
+# sky130 block, every check in both modes at every corner; with
+# SIGNOFF_RECORD=1 the run writes its figures into runs/signoff.csv
 block() {
+  local record=()
+  if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+  fi
   run_step hawea_rsp taskset -c 0-7 signoff run signoff/hawea_rsp.toml -j 8 \
-    -D variant="$variant" --out build/signoff/hawea_rsp
+    -D variant="$variant" --out build/signoff/hawea_rsp "${record[@]}"
 }
 
 # IHP reference netlist: the whole run, the early run and the setup check
