@@ -5,8 +5,6 @@
 # parasitics that flow/eco_extract.tcl extracted from it in a session of
 # its own (the kit's maximum RC rules for the slow corner, its minimum rules
 # for the fast one), and then, in this order:
-#   0. puts a buffer beside each SRAM input whose net breaks an antenna
-#      rule in the routed block;
 #   1. delays the clock of each clk_core port register that arrives more
 #      than ECO_PORT_SKEW_NS before the mean of the clock's registers, with
 #      a clock buffer in front of its clock pin (the specification allows
@@ -128,40 +126,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-
-# 0. SRAM inputs on nets that break an antenna rule in the routed block
-# An SRAM input pin has a gate area of 0.06 um2 (flow/sram_views.sh), so a
-# long met4 wire to it breaks the ratio however many diodes the net carries
-# (run 19: 5 such nets left, e.g. u_ring/g_bank[4].u_bank/net4864 at
-# addr1[4], 15,849 against 8,694; the repair cannot add to a net that
-# carries diodes). Each such pin gets a buffer of its own beside it, so
-# that the long wire ends on the buffer's larger gate.
-set antenna_report $::env(REPORTS_DIR)/eco_antennas_before.log
-check_antennas -report_file $antenna_report
-set sram_pins {}
-set channel [open $antenna_report]
-set pin ""
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-    continue
-  }
-  if {[string match "*VIOLATED*" $line] && [string match */u_macro/* $pin]} {
-    lappend sram_pins [string map {"\\" ""} $pin]
-  }
-}
-close $channel
-set antenna_buffers 0
-foreach pin_name [lsort -unique $sram_pins] {
-  set pin [get_pins $pin_name]
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
-  utl::info FLW 978 "$pin_name: buffer eco_antenna_buffer_$antenna_buffers beside the SRAM pin"
-  incr antenna_buffers
-}
-utl::info FLW 979 "$antenna_buffers SRAM inputs on nets over the antenna ratio get a buffer"
 
 # 1. port registers of clk_core against the mean arrival
 # Port registers: those that the data mover ports and the scan ports of
