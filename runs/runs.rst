@@ -209,3 +209,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - routing, DRC and LVS clean; 5 antenna nets; clock-pin slew 169.6 ps at typical
      - 749,830 (sign-off)
      - r19_eco_full_reroute.rst
+   * - 20
+     - 7a7df31
+     - make eco: the ECO keeps the global routes of the unchanged nets and routes every net again along them
+     -
+     -
+     -
+     - 0
+     - first detailed route 0 violations after 35 passes (77 minutes); 85 antenna nets before the antenna rounds
+     -
+     - r20_eco_kept_routes.rst

@@ -1,0 +1,63 @@
+Run 20: the ECO keeps the global routes of the unchanged nets
+=============================================================
+
+Run 20 is ``make eco FLOW_VARIANT=base FLOW_CPUS=0-7`` at commit 7a7df31,
+started at 12:27 on run 16's routed layout, after run 19's diagnosis
+(``runs/r19_eco_full_reroute.rst``).
+
+What changed, and why
+---------------------
+
+* The global router routes only the nets whose pins the repairs changed
+  or moved (``global_route -start_incremental`` before the repairs,
+  ``-end_incremental`` after the legalization). Every other net keeps
+  the global route that its wires followed. Every signal wire is then
+  destroyed, and the detailed router routes the whole block along those
+  routes. There is no new antenna repair before the detailed route.
+* A net left without a global route would take its routes from before
+  the ECO. If any net had none, the block would be routed globally again
+  as in run 19.
+* The setup margin is 0.20 ns (run 19: 0.10).
+* The slew upsizing also covers the drivers of SRAM inputs. The flow's
+  SRAM views carry no pin limit of their own, so the SDC's 1.5 ns applies
+  to them, as it does at sign-off.
+
+ECO
+---
+
+::
+
+    [INFO RSZ-0094] Found 49 endpoints with setup violations.
+        final: WNS +0.221 ns on the extracted routes (run 19: +0.118 with a 0.10 ns margin)
+    [INFO FLW-0976] slew round 1: place5541 from sky130_fd_sc_hd__buf_6 to sky130_fd_sc_hd__buf_12
+    [INFO FLW-0976] slew round 1: u_filter/u_table/place5552 from sky130_fd_sc_hd__buf_6 to sky130_fd_sc_hd__buf_12
+    [INFO FLW-0976] slew round 1: u_filter/u_table/place5563 from sky130_fd_sc_hd__buf_4 to sky130_fd_sc_hd__buf_8
+    [INFO FLW-0976] slew round 2: place5541 from sky130_fd_sc_hd__buf_12 to sky130_fd_sc_hd__buf_16
+    [INFO FLW-0977] u_filter/u_table/u_macro/dout0[9]: buffer eco_dout_buffer_0 at the pin for 2 loads
+    [INFO FLW-0981] 94 cells new, resized or moved
+    [INFO FLW-0985] wires destroyed on 83984 signal nets
+    [INFO FLW-0991] 0 nets without a global route got their routes from before the ECO; 0 have none
+
+The detailed route took about 77 minutes, from 12:38 to 13:55, against
+27 in run 19. It fell to 412 violations by the tenth pass, stayed at 2
+from the 21st pass to the 31st and at 1 to the 34th, and reached 0 in
+the 35th. The
+last violations sat beside the basis table's pins, near (1243 to 1247,
+531 to 535) um. That is where the ECO upsized ``place5552`` and
+``place5563`` and put ``eco_dout_buffer_0``, and where run 18's shorts
+were too. The router reported 85 nets over the antenna ratio (run 19:
+109). The first antenna round's detailed route stood at 200 violations
+in its sixth pass at 14:07.
+
+A run of the next change, a buffer beside each SRAM input whose net
+breaks an antenna rule (run 21, variant ``base2_eco``, four threads), was
+stopped in its third detailed-route pass for lack of time. That change
+was reverted, so no layout rests on it. On run 16's layout it would have
+buffered 14 SRAM inputs, 7 of them in the basis table's pin row.
+
+Status
+------
+
+The ECO had not finished when this record was written, so no sign-off
+of its layout is recorded here. The figures in the README remain run
+19's.

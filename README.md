@@ -2,9 +2,9 @@
 
 Hawea-RSP is the dual-polarization moment processor of a weather radar receiver. It takes the H and V pulse series of one range gate at a time from the data mover, removes ground clutter with a regression filter whose order is chosen for each gate, forms the lag-zero, lag-one and cross autocorrelations, and returns reflectivity, velocity, spectrum width, ZDR, rhoHV and PhiDP as one 128-bit record. The block is laid out flat on sky130hd at 75 MHz with ten SRAM macros, and the same RTL is synthesized for IHP SG13G2 as the reference netlist.
 
-![Run 16 after its ECO (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
+![Run 19 after its ECO (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
 
-The block is **not signed off**. Run 16 (`make signoff` from commit 3f85fa7, the ECO stage at 350ff44, build folder `base`, `runs/r16_make_signoff.rst`) rebuilt every stage from synthesis, routed the block to 0 router violations, ran the ECO stage and the whole sign-off sequence on the ECO's layout (`base_eco`); the ECO left 110 nets without a wire. Run 18 (`make signoff` at 8c64c06, `runs/r18_eco_open_nets.rst`) reran only the ECO, which now routes such nets again, and the sign-off sequence. On run 18's layout `signoff` passes 23 checks: slack in `func` and `shift` at all three corners (setup +0.111 ns, hold +0.092 ns), clocks (port-register skew 0.321 ns against 0.5), IR drop, gate-level simulation, equivalence and crossings among them. It fails DRC on 3 spacing errors and leaves routing (45 violations, 26 shorts), LVS (13 shorts), electrical (35 slow-corner slew misses, the worst on one ECO buffer's net), antenna (9 nets) and record open, each with its figure in `signoff/pending`. The routed layout before the ECO (`base`) has not been signed off on its own. The constraints that removed run 15's slack misses, and the ECO's first tries on run 14's layout, are in `runs/r17_scan_constraints_and_eco.rst`. Of the own scripts on the ECO's layout, the clock report fails (`u_regs/drain` 0.428 ns from the mean against its own 0.300 ns), and the rest pass with their self-tests.
+The block is **not signed off**. Run 16 (`make signoff` from commit 3f85fa7, build folder `base`, `runs/r16_make_signoff.rst`) rebuilt every stage from synthesis and routed the block to 0 router violations; that routed layout is the source of every ECO since. Run 19 (`make signoff` at commit 657827e, `runs/r19_eco_full_reroute.rst`) ran the ECO stage, which now repairs with placement estimates under the extracted parasitics and routes the whole block again, and the whole sign-off sequence on the ECO's layout (`base_eco`). On run 19's layout `signoff` passes 22 checks, routing, DRC and LVS among them (0 router violations, 0 DRC markers, 0 shorts and opens). It misses setup by 0.283 ns on one SRAM read path, whose first wire the new global route took another way, and clock-pin slew at typical (169.6 ps on 9 pins against 150 ps); antenna (5 nets at SRAM inputs), electrical (77 slow-corner slew pins) and record stay open. Each miss stands in `signoff/pending` with its figure. The ECO at the current commit keeps the global routes of the unchanged nets (run 20, `runs/r20_eco_kept_routes.rst`); that run had not reached sign-off when these figures were written. Of the own scripts on run 19's layout, the clock report fails (`u_regs/drain` 0.426 ns from the mean against its own 0.300 ns), and the rest pass with their self-tests.
 
 ## RTL freeze
 
@@ -20,25 +20,25 @@ The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the 
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | met: +0.111 ns (`func`), extracted parasitics on every net; the layout still has shorts (see routing) | sign-off, run 18 |
-| hold at ff, 1.95 V, -40 C, every corner | met | met: +0.092 ns (ff), both modes, with the same caveat | sign-off, run 18 |
+| `clk_core` setup at ss, 1.60 V, 100 C | 75 MHz, 0.4 ns uncertainty, 5% derates | missed: -0.283 ns (`func`) on 1 of 15,244 endpoints, `u_ring/g_bank[1].u_bank/u_macro/dout1[15]` to `u_ring/g_bank[1].held[15]`; `shift` +0.238 ns. Run 18's layout (with shorts) met it at +0.111 ns | sign-off, run 19 |
+| hold at ff, 1.95 V, -40 C, every corner | met | met: +0.013 ns (tt), +0.039 ns (ff), both modes | sign-off, run 19 |
 | global routing, met1 to met4 | no overflow | 0 overflowing gcells, 5,174,986 um; the stage's antenna repairs left 3 nets over the ratio | run 16 |
-| detailed routing, DRC and LVS | clean | missed: before the ECO 0 router violations (run 16); after run 18's ECO no open net, but 45 routing violations, 26 shorts (13 in LVS), 3 DRC spacing errors and 9 nets over the antenna ratio. Run 15 (run 14's layout, no ECO): routing, DRC and LVS pass, 11 antenna nets | sign-off, runs 15, 16 and 18 |
-| clock-pin slew at typical | at most 150 ps | 130 ps on the ECO's layout (run 11's tree: 434 ps) | sign-off, run 16 |
-| port registers against the mean clock arrival | within 3% of the period or 500 ps | met: 0.321 ns at ss (`u_regs/drain`), after the ECO's clock buffers in front of four early port registers (run 15: 0.658 ns) | sign-off, runs 16 and 18 |
+| detailed routing, DRC and LVS | clean | met: 0 router violations, 0 DRC markers, LVS clean, 0 of 85,991 nets open, after run 19's ECO; 5 nets over the antenna ratio (open) | sign-off, run 19 |
+| clock-pin slew at typical | at most 150 ps | missed: 169.6 ps on 9 of 7,318 pins after run 19's reroute of the clock nets (run 18: 130.7 ps; run 11's tree: 434 ps) | sign-off, run 19 |
+| port registers against the mean clock arrival | within 3% of the period or 500 ps | met: 0.312 ns at ss, after the ECO's clock buffers in front of early port registers (run 15: 0.658 ns) | sign-off, run 19 |
 | cycles per 32-pulse gate | at most 300 | 218.8 (`FIGURE cycles_per_gate`) | `test=workload` in the IHP whole run (`runs/ihp_signoff.rst`) |
 | cycles per 64- and 128-pulse gate | 5N + 80: 400 and 720 | 385.0 and 694.1 | `test=dwell`, commit 3dc9b02 |
-| cells as placed | about 38,000 | 71,333 synthesized, 84,964 placed by sign-off's count (missed); sign-off's size check passes under its 76,000 ceiling | run 3; sign-off, run 16 |
+| cells as placed | about 38,000 | 71,333 synthesized, 87,667 placed by sign-off's count (missed); sign-off's size check passes under its 76,000 ceiling | run 3; sign-off, run 19 |
 | starting utilization | 46% | 46.0% with a 918.4 um spine | runs 8 to 10 |
 | aspect ratio | at most 1.5:1 | 1.20:1 (2,364.6 x 1,977.9 um) | `flow/outline.mk` |
-| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist and of the ECO's final netlist, and its self-test rejects a broken chain 3 in both | `make ci`; `make signoff`, run 16 |
+| scan | eight chains balanced within one flop | 914 to 915 flops, one lockup latch; `make scan-shift` shifts every chain of the placed netlist and of the ECO's final netlist, and its self-test rejects a broken chain 3 in both | `make ci`; `make signoff`, runs 16 and 19 |
 | line and branch coverage | 90% | 99.65% and 99.61% | `signoff --only coverage`, commit 3dc9b02 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 3dc9b02 |
 | IHP reference netlist setup at slow, 1.08 V, 125 C | no violation at 75 MHz | +5.13 ns with an estimated wire load of 4 fF per pin | `make ihp-sta`, commit 3dc9b02 |
 | IHP level, whole `signoff` run | every check that a synthesized netlist allows | lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings and record pass; rtl passes all its comparisons, and failed only on its pending row, since removed; sdc, constrained and exceptions stop on extraction of an unplaced die and pass in `--early` | `runs/ihp_signoff.rst` |
-| port traces, IHP against sky130 | identical | identical in every cycle of `test=workload` on every port, against the final netlist of run 16 after its ECO; the self-test named the inverted `out_data[5]` | `make signoff`, run 16 |
-| static IR drop | under 3% per rail | 0.236% (4.24 mV), fed at the met5 straps' ends; an estimate, since the SRAMs count 4 mW each | sign-off, run 16 |
-| power | | 134.2 mW over the workload (estimate: SRAM typical views) | sign-off, run 16 |
+| port traces, IHP against sky130 | identical | identical in every cycle of `test=workload` on every port, against the final netlist of run 19; the self-test named the inverted `out_data[5]` | `make signoff`, run 19 |
+| static IR drop | under 3% per rail | 0.236% (4.25 mV), fed at the met5 straps' ends; an estimate, since the SRAMs count 4 mW each | sign-off, run 19 |
+| power | | 134.5 mW over the workload (estimate: SRAM typical views) | sign-off, run 19 |
 
 The SRAM timing rests on the macros' typical-corner Liberty, the only view that the kit ships, derated by 10%, so every slack above that involves an SRAM is an estimate.
 
@@ -68,4 +68,4 @@ make ci
 
 `.ci/run` calls it. It runs `signoff run signoff/hawea_rsp.toml --only lock,design,bench,mutants,coverage`, the Icarus reset check and its self-test, the IHP synthesis with its setup check, self-test and `signoff --early`, the sky130 flow through detailed placement with its placement gate and self-test, `signoff --early` on the placed database, the floorplan check, and the scan shift simulation, each with its self-test. It ends with a line `N passed, N failed`.
 
-`make` builds the flow through placement; `make cts`, `make global_route`, `make route` and `make finish` continue it, and `make eco` repairs the routed block against the kit's corner extraction (port-register clock skew, slew, capacitance, setup and hold) and reroutes what changed, into the variant `base_eco` (`flow/eco.sh`). Each stage runs again only when the content of its inputs changes. `make signoff` builds the ECO's layout and then runs the whole `signoff` of both levels and every own check on it (`scripts/signoff.sh`).
+`make` builds the flow through placement; `make cts`, `make global_route`, `make route` and `make finish` continue it, and `make eco` repairs the routed block against the kit's corner extraction (port-register clock skew, slew, capacitance, setup and hold) and routes the whole block again in detail, into the variant `base_eco` (`flow/eco.sh`). Each stage runs again only when the content of its inputs changes. `make signoff` builds the ECO's layout and then runs the whole `signoff` of both levels and every own check on it (`scripts/signoff.sh`).
