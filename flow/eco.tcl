@@ -387,8 +387,16 @@ if {[llength $unwired] > 0} {
   utl::warn FLW 994 "[llength $unwired] nets are left without a wire, e.g. [[lindex $unwired 0] getName]"
 }
 
+# The padding beside conb_1 keeps it from logic cells (npc.2), not from
+# fillers, and the flow's own fill stage runs without it. Run 20 stopped
+# here, after three hours of routing, on a padding check with the padding
+# still set ([ERROR DPL-0033], u_order/u_map/u_macro_306), and wrote
+# nothing: the routed database is now saved before the check, under a name
+# that the later steps do not read.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill_unchecked.odb
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

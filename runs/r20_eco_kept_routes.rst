@@ -46,8 +46,29 @@ last violations sat beside the basis table's pins, near (1243 to 1247,
 531 to 535) um. That is where the ECO upsized ``place5552`` and
 ``place5563`` and put ``eco_dout_buffer_0``, and where run 18's shorts
 were too. The router reported 85 nets over the antenna ratio (run 19:
-109). The first antenna round's detailed route stood at 200 violations
-in its sixth pass at 14:07.
+109). The antenna rounds left 22, 9 and then 5 nets. Each of their
+detailed routes spent many passes beside the same pins: about 45, 30
+and 25 minutes, against 8 each in run 19. The last detailed route ended
+at 0 violations at about 15:55:
+
+::
+
+    [INFO FLW-0989] the last detailed routing left 0 violations (.../base_eco/6_eco_drc.rpt)
+    [INFO DPL-0001] Placed 181045 filler instances.
+    [WARNING DPL-0011] Padding check failed (1).
+     u_order/u_map/u_macro_306
+    [ERROR DPL-0033] detailed placement checks failed.
+    Error: eco.tcl, 392 DPL-0033
+
+The ECO stopped on the placement check after the fill, before it wrote
+its database, so three and a half hours of routing left no layout. The
+padding that the ECO sets beside ``conb_1`` cells before its
+legalization (against npc.2) was still set when the fillers went in and
+were checked; the flow's own fill stage runs without it.
+``u_order/u_map/u_macro_306`` was not examined. The ECO now clears that
+padding before the fill. It also writes the routed database
+(``6_1_fill_unchecked.odb``, which no later step reads) before the
+check, so that a failed check no longer loses the routing.
 
 A run of the next change, a buffer beside each SRAM input whose net
 breaks an antenna rule (run 21, variant ``base2_eco``, four threads), was
@@ -58,6 +79,5 @@ buffered 14 SRAM inputs, 7 of them in the basis table's pin row.
 Status
 ------
 
-The ECO had not finished when this record was written, so no sign-off
-of its layout is recorded here. The figures in the README remain run
-19's.
+No layout and no sign-off came from run 20. The figures in the README
+remain run 19's.

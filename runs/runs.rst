@@ -216,6 +216,6 @@ before the clock tree. Area is the standard-cell area without macros.
      -
      -
      - 0
-     - first detailed route 0 violations after 35 passes (77 minutes); 85 antenna nets before the antenna rounds
+     - first detailed route 0 violations after 35 passes (77 minutes); antenna rounds 85, 22, 9, 5 nets; stopped on the placement check after the fill, no database written
      -
      - r20_eco_kept_routes.rst

@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 19 after its ECO (final database): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
 
-The block is **not signed off**. Run 16 (`make signoff` from commit 3f85fa7, build folder `base`, `runs/r16_make_signoff.rst`) rebuilt every stage from synthesis and routed the block to 0 router violations; that routed layout is the source of every ECO since. Run 19 (`make signoff` at commit 657827e, `runs/r19_eco_full_reroute.rst`) ran the ECO stage, which now repairs with placement estimates under the extracted parasitics and routes the whole block again, and the whole sign-off sequence on the ECO's layout (`base_eco`). On run 19's layout `signoff` passes 22 checks, routing, DRC and LVS among them (0 router violations, 0 DRC markers, 0 shorts and opens). It misses setup by 0.283 ns on one SRAM read path, whose first wire the new global route took another way, and clock-pin slew at typical (169.6 ps on 9 pins against 150 ps); antenna (5 nets at SRAM inputs), electrical (77 slow-corner slew pins) and record stay open. Each miss stands in `signoff/pending` with its figure. The ECO at the current commit keeps the global routes of the unchanged nets (run 20, `runs/r20_eco_kept_routes.rst`); that run had not reached sign-off when these figures were written. Of the own scripts on run 19's layout, the clock report fails (`u_regs/drain` 0.426 ns from the mean against its own 0.300 ns), and the rest pass with their self-tests.
+The block is **not signed off**. Run 16 (`make signoff` from commit 3f85fa7, build folder `base`, `runs/r16_make_signoff.rst`) rebuilt every stage from synthesis and routed the block to 0 router violations; that routed layout is the source of every ECO since. Run 19 (`make signoff` at commit 657827e, `runs/r19_eco_full_reroute.rst`) ran the ECO stage, which now repairs with placement estimates under the extracted parasitics and routes the whole block again, and the whole sign-off sequence on the ECO's layout (`base_eco`). On run 19's layout `signoff` passes 22 checks, routing, DRC and LVS among them (0 router violations, 0 DRC markers, 0 shorts and opens). It misses setup by 0.283 ns on one SRAM read path, whose first wire the new global route took another way, and clock-pin slew at typical (169.6 ps on 9 pins against 150 ps); antenna (5 nets at SRAM inputs), electrical (77 slow-corner slew pins) and record stay open. Each miss stands in `signoff/pending` with its figure. The ECO at the current commit keeps the global routes of the unchanged nets (run 20, `runs/r20_eco_kept_routes.rst`). Run 20 routed the block to 0 router violations and 5 antenna nets in three and a half hours. It then stopped on a padding check after the fill and wrote no database, so it has no sign-off. That check now runs without the tie-cell padding, and the routed database is saved before it. Of the own scripts on run 19's layout, the clock report fails (`u_regs/drain` 0.426 ns from the mean against its own 0.300 ns), and the rest pass with their self-tests.
 
 ## RTL freeze
 
