@@ -65,7 +65,7 @@ its database, so three and a half hours of routing left no layout. The
 padding that the ECO sets beside ``conb_1`` cells before its
 legalization (against npc.2) was still set when the fillers went in and
 were checked; the flow's own fill stage runs without it.
-``u_order/u_map/u_macro_306`` was not examined. The ECO now clears that
+``u_order/u_map/u_macro_306`` was not examined. A probe on run 19's final layout, which refilled it once with the padding and once without, passed the check both times, so the failure is particular to run 20's placement and was not reproduced. The ECO now clears that
 padding before the fill. It also writes the routed database
 (``6_1_fill_unchecked.odb``, which no later step reads) before the
 check, so that a failed check no longer loses the routing.
