@@ -138,9 +138,21 @@ test_check_place:
 ci:
 	@scripts/ci.sh
 
-.PHONY: signoff
+# local ECO on the ECO's layout, into a variant of its own: cells that
+# drive slew or capacitance misses upsized, a buffer beside each SRAM input
+# whose net breaks an antenna rule, and a detailed route of the changed
+# nets only (flow/eco_local.tcl). The slew limit is judged 10% under the
+# SDC's 1.5 ns.
+LOCAL_VARIANT := $(FLOW_VARIANT)_eco_local
+LOCAL_SETTINGS := ECO_LOCAL_MARGIN=10 ECO_LOCAL_ANTENNA_ROUNDS=2
 
-# the whole sign-off of the routed block after its ECO, the reference
+.PHONY: eco_local signoff
+eco_local: eco
+	@$(STAGE) eco_local $(KEYS) $(KEYS)/eco.key flow/eco_local.tcl flow/eco_local.sh \
+	  flow/eco_extract.tcl $(LOCAL_SETTINGS) -- \
+	  env $(LOCAL_SETTINGS) FLOW_CPUS=$(FLOW_CPUS) flow/eco_local.sh $(ECO_VARIANT) $(LOCAL_VARIANT)
+
+# the whole sign-off of the routed block after its ECOs, the reference
 # netlist and the own scripts
-signoff: eco
-	@FLOW_VARIANT=$(FLOW_VARIANT) SIGNOFF_VARIANT=$(ECO_VARIANT) scripts/signoff.sh
+signoff: eco_local
+	@FLOW_VARIANT=$(FLOW_VARIANT) SIGNOFF_VARIANT=$(LOCAL_VARIANT) scripts/signoff.sh

@@ -47,7 +47,9 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 
 The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14). After it, `grt_antenna.tcl` (`POST_GLOBAL_ROUTE_TCL`) repairs again to 30% below each antenna limit, since run 14's detailed routes still broke the rule on 202 nets, and the detailed router's repair finishes the rest. `SLEW_MARGIN` and `CAP_MARGIN` in `config.mk` leave room for the diodes that these repairs add after the slew repair.
 
-`make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.35 ns before the mean (the specification allows 0.5 ns); repairs slew and capacitance, then setup and hold with 0.1 ns margins; upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and legalizes only the new and changed cells. The global router then routes only the nets whose pins changed, every other net keeps its global route, every signal wire is destroyed, and the detailed router routes the whole block again along those routes, with up to three rounds of antenna repair that stop when a round gains nothing. Up to run 18 the ECO rerouted only the nets that it touched and kept the other wires; every such try left shorts against the kept wires. Run 19 routed the block from a new global route: routing, DRC and LVS came out clean, but one SRAM read net took another way and its path missed setup by 0.283 ns, and the rerouted clock nets broke the clock-pin slew limit at typical. Run 20 keeps the global routes. `make signoff` signs off the ECO's variant.
+`make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.35 ns before the mean (the specification allows 0.5 ns); repairs slew and capacitance, then setup and hold with 0.1 ns margins; upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and legalizes only the new and changed cells. The global router then routes only the nets whose pins changed, every other net keeps its global route, every signal wire is destroyed, and the detailed router routes the whole block again along those routes, with up to three rounds of antenna repair that stop when a round gains nothing. Up to run 18 the ECO rerouted only the nets that it touched and kept the other wires; every such try left shorts against the kept wires. Run 19 routed the block from a new global route: routing, DRC and LVS came out clean, but one SRAM read net took another way and its path missed setup by 0.283 ns, and the rerouted clock nets broke the clock-pin slew limit at typical. Run 20 keeps the global routes.
+
+`make eco_antenna` runs `eco_antenna.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_ant`. `eco_antenna.tcl` lists the SRAM inputs whose nets still break an antenna rule, puts a `buf_4` 4 um outside the macro edge beside each such pin, legalizes only the new buffers, routes the changed nets globally, destroys the wires of the nets that lost their SRAM pin, and routes in detail only the nets without a wire; every other net keeps its wires. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the stage put 5 buffers, its detailed route ended at 0 violations and `check_antennas` found 0 nets, in about 8 minutes (run 21b in `runs/runs.rst`). `make signoff` signs off the variant `<variant>_eco_ant`.
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
 
