@@ -4,7 +4,7 @@
 # and GDS, into another variant.
 #
 # usage: flow/eco_local.sh SOURCE_VARIANT VARIANT
-# Environment: ECO_LOCAL_MARGIN, ECO_LOCAL_ANTENNA_ROUNDS, FLOW_CPUS, NUM_CORES.
+# Environment: ECO_LOCAL_MARGIN, ECO_LOCAL_SPLIT_UM, ECO_LOCAL_ANTENNA_ROUNDS, FLOW_CPUS, NUM_CORES.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

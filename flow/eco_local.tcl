@@ -4,17 +4,18 @@
 # with the parasitics that flow/eco_extract.tcl extracted from it in a
 # session of its own (the kit's maximum RC rules for the slow corner, its
 # minimum rules for the fast one), and then:
-#   1. upsizes, two sizes up, each cell that drives a slew or capacitance
-#      miss against limits ECO_LOCAL_MARGIN percent under the SDC's, and
-#      puts a buffer at each SRAM output that drives too much;
+#   1. for each cell that drives a slew or capacitance miss against limits
+#      ECO_LOCAL_MARGIN percent under the SDC's: a buffer halfway to its
+#      loads if they lie over ECO_LOCAL_SPLIT_UM away, else the cell two
+#      sizes up; and a buffer at each SRAM output that drives too much;
 #   2. puts a buffer beside each input pin whose net breaks an antenna rule
 #      (check_antennas), so that the long wire ends on the buffer's gate
 #      and only a short wire reaches the pin;
 #   3. legalizes the new and resized cells with every other cell locked,
 #      routes the nets of those cells globally, destroys their wires, and
 #      routes in detail only the nets without a wire: every other net keeps
-#      its wires; then up to ECO_LOCAL_ANTENNA_ROUNDS rounds of step 2 and
-#      this step for pins that the new routes break;
+#      its wires; then up to ECO_LOCAL_ANTENNA_ROUNDS rounds for pins that
+#      the new routes break: the router's diodes first, then steps 2 and 3;
 #   4. puts the fill back.
 # Writes 6_1_fill.odb and its SDC into this variant's results, for the
 # flow's final report and GDS (make eco_local).
@@ -111,9 +112,60 @@ foreach pin_name [concat [violating_pins max_slew] [violating_pins max_capacitan
 }
 # the SDC's own limit again, for the SDC that this stage writes
 set_max_transition 1.5 [current_design]
+# A driver whose loads lie far away drives a wire whose own resistance
+# makes the slew (run 24: u_filter/u_table/place5563, a buf_8 608 um from
+# the SRAM input din0[14], 1.69 ns after two sizes up; the clock gate
+# u_filter/u_coef_gate, an sdlclkp_4 1,025 um from its tree's root, 1.55
+# ns). Such a net gets a buffer halfway to its loads, which drives the
+# loads nearer to it than to the driver: a clkbuf_16 on a clock net, a
+# buf_8 on any other. A nearer driver is upsized two sizes.
+proc center {db_pin} {
+  set box [$db_pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set split_limit [expr {$::env(ECO_LOCAL_SPLIT_UM) * $dbu}]
+set splits 0
 set upsized 0
 set resized {}
 foreach driver [lsort -unique $drivers] {
+  set driver_pin [get_pins $driver]
+  set db_driver [sta::sta_to_db_pin $driver_pin]
+  set driver_xy [center $db_driver]
+  set loads [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"]
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set xy [center [sta::sta_to_db_pin $load]]
+    set far [expr {max($far, [distance $driver_xy $xy])}]
+    incr sum_x [lindex $xy 0]
+    incr sum_y [lindex $xy 1]
+  }
+  if {[llength $loads] > 0 && $far > $split_limit} {
+    set n [llength $loads]
+    set mid [list [expr {([lindex $driver_xy 0] + $sum_x / $n) / 2}] [expr {([lindex $driver_xy 1] + $sum_y / $n) / 2}]]
+    set moved {}
+    foreach load $loads {
+      set xy [center [sta::sta_to_db_pin $load]]
+      if {[distance $mid $xy] < [distance $driver_xy $xy]} {
+        lappend moved $load
+      }
+    }
+    set cell sky130_fd_sc_hd__buf_8
+    if {[[$db_driver getNet] getSigType] eq "CLOCK" || [string match *clkbuf* [get_property [get_cells -of_objects $driver_pin] ref_name]] ||
+        [string match *dlclkp* [get_property [get_cells -of_objects $driver_pin] ref_name]]} {
+      set cell sky130_fd_sc_hd__clkbuf_16
+    }
+    insert_buffer -buffer_cell $cell -load_pins $moved \
+      -location [list [expr {[lindex $mid 0] / double($dbu)}] [expr {[lindex $mid 1] / double($dbu)}]] \
+      -buffer_name eco_local_split_$splits -net_name eco_local_split_net_$splits
+    utl::info FLW 957 "$driver: loads up to [format %.0f [expr {$far / double($dbu)}]] um away; $cell eco_local_split_$splits halfway drives [llength $moved] of [llength $loads] loads"
+    incr splits
+    continue
+  }
   set cell [get_cells -of_objects [get_pins $driver]]
   set master [get_property $cell ref_name]
   if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> prefix size]} {
@@ -137,7 +189,7 @@ foreach driver [lsort -unique $drivers] {
   utl::info FLW 965 "$driver: [get_full_name $cell] from $master to $new"
   incr upsized
 }
-utl::info FLW 964 "$upsized cells upsized for slew or capacitance"
+utl::info FLW 964 "$upsized cells upsized and $splits nets split for slew or capacitance"
 set index 0
 foreach pin_name [lsort -unique $sram_outputs] {
   set pin [get_pins $pin_name]
@@ -303,12 +355,34 @@ utl::info FLW 973 "$antenna_buffers input pins get a buffer"
 # 3. legalize and route the changes
 set violations [route_changes $resized pass1]
 # Routing the changed nets again can break an antenna rule on another
-# pin (run 23b: u_ring/net5428, whose driver was upsized). Such pins get
-# buffers too, in up to ECO_LOCAL_ANTENNA_ROUNDS rounds.
+# pin (run 24: u_ring/net5428, whose driver was upsized), and a new net can
+# break it on its own (run 25: the split of u_ring/place4956, a 470 um wire
+# to the new buffer; a buffer beside that buffer's input met the same wire).
+# Each round first lets the router's repair add diodes where it can (it
+# adds none to a net that carries diodes), routes, and then buffers the
+# pins still over the ratio, in up to ECO_LOCAL_ANTENNA_ROUNDS rounds.
 for {set round 1} {$round <= $::env(ECO_LOCAL_ANTENNA_ROUNDS)} {incr round} {
+  set count [check_antennas]
+  utl::info FLW 974 "antenna round $round: $count nets over the ratio"
+  if {$count == 0} {
+    break
+  }
+  repair_antennas
+  set drc_report $::env(REPORTS_DIR)/6_eco_local_drc_diodes$round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
   set report $::env(REPORTS_DIR)/eco_local_antennas_round$round.log
   set count [check_antennas -report_file $report]
-  utl::info FLW 974 "antenna round $round: $count nets over the ratio"
+  utl::info FLW 956 "antenna round $round: $count nets over the ratio after the diodes; the router left $violations violations"
   if {$count == 0} {
     break
   }
@@ -318,6 +392,7 @@ for {set round 1} {$round <= $::env(ECO_LOCAL_ANTENNA_ROUNDS)} {incr round} {
     buffer_beside $pin_name
   }
   if {$antenna_buffers == $before} {
+    global_route -end_incremental
     break
   }
   set violations [route_changes {} round$round]
