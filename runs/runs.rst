@@ -219,3 +219,33 @@ before the clock tree. Area is the standard-cell area without macros.
      - first detailed route 0 violations after 35 passes (77 minutes); antenna rounds 85, 22, 9, 5 nets; stopped on the placement check after the fill, no database written
      -
      - r20_eco_kept_routes.rst
+   * - 23
+     - draft before 5affa09 (antenna part only)
+     - the local ECO's SRAM antenna buffers on run 19's layout, and the block's sign-off (CPUs 8 to 14)
+     - -0.283 (ss, func), sign-off
+     - -0.283
+     - +0.013 (tt), sign-off
+     - 0
+     - routing, DRC and LVS clean; 0 antenna nets; 77 slew and 5 capacitance pins at ss
+     - 749,867 (sign-off)
+     - r23_local_eco.rst
+   * - 24
+     - draft between 5affa09 and 4700f58
+     - the local ECO with upsizing and antenna rounds on run 19's layout, and the block's sign-off
+     - -0.279 (ss, func), sign-off
+     - -0.279
+     - +0.012 (tt), sign-off
+     - 0
+     - routing, DRC and LVS clean; 0 antenna nets; 3 slew and 1 capacitance pins at ss
+     - 750,029 (sign-off)
+     - r23_local_eco.rst
+   * - 25
+     - draft between 5affa09 and 4700f58
+     - the local ECO with halfway buffers on run 19's layout
+     -
+     -
+     -
+     - 0
+     - stopped on a Tcl error at its end (script changed while it ran), no database
+     -
+     - r23_local_eco.rst

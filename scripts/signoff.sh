@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 log=build/signoff-steps
 rm -rf "$log"
 mkdir -p "$log"
-# the layout to judge: the ECO's variant of the flow's (make signoff)
-variant=${SIGNOFF_VARIANT:-${FLOW_VARIANT:-base}_eco}
+# the layout to judge: the local ECO's variant of the flow's (make signoff)
+variant=${SIGNOFF_VARIANT:-${FLOW_VARIANT:-base}_eco_local}
 final=build/flow/results/sky130hd/hawea_rsp/$variant/6_final.odb
 echo "signoff: judging $final"
 

@@ -22,7 +22,9 @@ You start a full build with `make`. Each stage runs again only when the content 
 | `clock-report`, `clock-report-selftest` | insertion delay, skew, port-register spread and clock-pin slew at each corner, and see an SRAM clock on the port net rejected |
 | `port-traces`, `port-traces-selftest` | compare the IHP and sky130 netlists on every port in every cycle of the workload, and see an inverted output bit rejected |
 | `picture` | draw the block at `PICTURE_STAGE` (default `3_place`) into `PICTURE_OUT` (default `runs/placement.png`) |
-| `signoff` | `finish`, then `scripts/signoff.sh`: the whole `signoff` run of both levels, the IHP checks and every own check on the final layout |
+| `eco` | `finish`, then the ECO on the routed block into the variant `<variant>_eco` (`eco.sh`) |
+| `eco_local` | `eco`, then the local ECO into the variant `<variant>_eco_local` (`eco_local.sh`) |
+| `signoff` | `eco_local`, then `scripts/signoff.sh`: the whole `signoff` run of both levels, the IHP checks and every own check on the local ECO's layout; `SIGNOFF_RECORD=1` writes the block's figures into `runs/signoff.csv` |
 | `all` | `place` and `check_floorplan` (the default) |
 
 Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name` keeps a separate build of the same sources.
