@@ -148,3 +148,44 @@ In this form, each antenna round first lets the router's repair add
 diodes to the nets that it can (a new net carries none), routes, and only
 then buffers the pins that are still over the ratio. The variant is
 ``base_eco_r19_local4``.
+
+::
+
+    [INFO FLW-0964] 4 cells upsized and 15 nets split for slew or capacitance
+    [INFO FLW-0963] u_filter/u_table/u_macro/dout0[28]: buffer eco_local_dout_buffer_0 at the pin for 2 loads
+    [INFO FLW-0973] 6 input pins get a buffer
+    [INFO FLW-0962] pass1: 26 cells new or resized
+    [INFO FLW-0975] pass1: the detailed routing left 0 violations
+    [INFO FLW-0974] antenna round 1: 2 nets over the ratio
+    [INFO FLW-0956] antenna round 1: 0 nets over the ratio after the diodes; the router left 0 violations
+    [INFO FLW-0958] 0 nets over the antenna ratio after the stage; the last detailed routing left 0 violations
+    eco_extract: after slew and capacitance violations: 0 (before: 83)
+
+The stage took about 16 minutes on 7 threads, against three and a half
+hours for the ECO's full detailed route.
+
+Sign-off::
+
+    SIGNOFF FAIL hawea_rsp (not signed off): 25 passed; failed: antenna, electrical;
+    open: slack, clocks, record
+
+Antenna and electrical failed only on their stale pending rows ("nothing
+fails under the pending row"): 0 nets over the antenna ratio, and no
+slew, capacitance or fanout miss at any corner in either mode. Routing,
+DRC (0 markers) and LVS passed. The clock gates' halfway buffers moved
+the worst hold path: hold is +0.042 ns (ff) and +0.141 ns (tt), against
++0.039 and +0.013 in run 19. What stays open is run 19's own:
+
+::
+
+    setup/func/ss_100C_1v60: -0.26342 ns, u_ring/g_bank[1].u_bank/u_macro/dout1[15] to u_ring/g_bank[1].held[15]$_DFF_P_/D; 1 of 15244 endpoints
+    slew/func/tt_025C_1v80: 169.36 ps (at most 150), u_filter/table_rdata[4]$_DFF_P_/CLK; 9 of 7318 pins over
+
+Both come from run 19's new global route (``runs/r19_eco_full_reroute.rst``).
+The worst clock pins hang on ``clknet_2_1__leaf_u_filter/port_a_clk``: its
+``clkbuf_16`` at (1186, 996) um drives 10 registers that reach down to
+y = 647 um. The ECO that keeps the global routes (run 22) starts from run
+16's clock routes, which run 18 measured at 130.7 ps. The local stage
+leaves clock pins alone.
+
+Cell area 750,207 um2 and 87,701 placed cells, by sign-off's count.

@@ -249,3 +249,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - stopped on a Tcl error at its end (script changed while it ran), no database
      -
      - r23_local_eco.rst
+   * - 26
+     - 4700f58
+     - the local ECO (halfway buffers, diodes before buffers) on run 19's layout, and the block's sign-off
+     - -0.263 (ss, func), sign-off
+     - -0.263
+     - +0.042 (ff), sign-off
+     - 0
+     - routing, DRC and LVS clean; 0 antenna nets; no electrical miss; clock-pin slew 169.4 ps at typical
+     - 750,207 (sign-off)
+     - r23_local_eco.rst
