@@ -219,6 +219,16 @@ before the clock tree. Area is the standard-cell area without macros.
      - first detailed route 0 violations after 35 passes (77 minutes); antenna rounds 85, 22, 9, 5 nets; stopped on the placement check after the fill, no database written
      -
      - r20_eco_kept_routes.rst
+   * - 22
+     - 2d5e2a7
+     - make signoff, stopped after its ECO stage: the ECO along the kept global routes, with the padding cleared before the fill
+     - +0.147 (ss), ECO's extraction
+     - 0
+     - +0.100, ECO's extraction
+     - 0
+     - 0 router violations; 5 antenna nets; placement check passed; 2 h 48 min
+     -
+     - r22_eco_kept_routes.rst
    * - 23
      - draft before 5affa09 (antenna part only)
      - the local ECO's SRAM antenna buffers on run 19's layout, and the block's sign-off (CPUs 8 to 14)
@@ -259,3 +269,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - routing, DRC and LVS clean; 0 antenna nets; no electrical miss; clock-pin slew 169.4 ps at typical
      - 750,207 (sign-off)
      - r23_local_eco.rst
+   * - 27
+     - 6110300
+     - make signoff SIGNOFF_RECORD=1: the local ECO on run 22's layout and the whole sign-off sequence; SIGNOFF PASS hawea_rsp
+     - +0.253 (ss, func), sign-off
+     - 0
+     - +0.099 (ff), sign-off
+     - 0
+     - routing, DRC, LVS, antenna and electrical clean; clock-pin slew 135.0 ps at typical
+     - 743,581 (sign-off)
+     - r27_signoff_pass.rst
