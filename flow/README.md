@@ -51,7 +51,7 @@ The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes
 
 `make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.35 ns before the mean (the specification allows 0.5 ns); repairs slew and capacitance, then setup and hold with 0.1 ns margins; upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and legalizes only the new and changed cells. The global router then routes only the nets whose pins changed, every other net keeps its global route, every signal wire is destroyed, and the detailed router routes the whole block again along those routes, with up to three rounds of antenna repair that stop when a round gains nothing. Up to run 18 the ECO rerouted only the nets that it touched and kept the other wires; every such try left shorts against the kept wires. Run 19 routed the block from a new global route: routing, DRC and LVS came out clean, but one SRAM read net took another way and its path missed setup by 0.283 ns, and the rerouted clock nets broke the clock-pin slew limit at typical. Run 20 keeps the global routes.
 
-`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin; each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire. Up to two further rounds buffer the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). `make signoff` signs off the variant `<variant>_eco_local`.
+`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin; each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire. Up to two further rounds buffer the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). On run 22's layout (run 27) it split 4 nets and buffered 6 pins in about 15 minutes, and the whole `signoff` run of the result passed. `make signoff` signs off the variant `<variant>_eco_local`.
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
 
