@@ -126,3 +126,15 @@ listed miss.
 Noticed and left alone: sign-off's worst ``shift`` setup item names an
 antenna diode as its endpoint (``rst_core_n to ANTENNA_3670/DIODE``,
 +1.778 ns at ss).
+
+Run 28: the same layout against the record
+------------------------------------------
+
+Run 28 is ``taskset -c 0-7 signoff run signoff/hawea_rsp.toml -j 8 -D
+variant=base_eco_local --out <folder>`` at commit 5a7a385, on run 27's
+layout, without ``--record``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hawea_rsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures that run 27 recorded in ``runs/signoff.csv`` are met.

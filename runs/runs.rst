@@ -279,3 +279,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - routing, DRC, LVS, antenna and electrical clean; clock-pin slew 135.0 ps at typical
      - 743,581 (sign-off)
      - r27_signoff_pass.rst
+   * - 28
+     - 5a7a385
+     - signoff run of run 27's layout without --record; SIGNOFF PASS hawea_rsp, 30 passed, record among them
+     - +0.253 (ss, func), sign-off
+     - 0
+     - +0.099 (ff), sign-off
+     - 0
+     - as run 27
+     - 743,581 (sign-off)
+     - r27_signoff_pass.rst

@@ -4,7 +4,7 @@ Hawea-RSP is the dual-polarization moment processor of a weather radar receiver.
 
 ![Run 27's final layout (local ECO on run 22's ECO): H banks west, V banks east, the basis table over the clutter map at the spine's south end](runs/routed.png)
 
-The block is **signed off**: run 27 (`make signoff SIGNOFF_RECORD=1` at commit 6110300, `runs/r27_signoff_pass.rst`) ended in `SIGNOFF PASS hawea_rsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, in `func` and `shift` at every corner. `record` is not applicable because the run wrote its figures into `runs/signoff.csv`. The layout is `base_eco_local`. Run 16 (`make signoff` from commit 3f85fa7, `runs/r16_make_signoff.rst`) routed the block from synthesis. The ECO kept the global routes of the nets that it did not change, and repaired timing on the extracted parasitics (run 22 at commit 2d5e2a7, `runs/r22_eco_kept_routes.rst`, 2 h 48 min). The local ECO then split four long nets with a buffer halfway and buffered six input pins over the antenna ratio, rerouting only those nets (`runs/r23_local_eco.rst` for its trials on run 19's layout). The own scripts on run 27's layout pass with their self-tests, except the own clock report: it holds port registers to 0.300 ns from the mean, tighter than the specification's 0.5 ns, and `u_regs/drain` sits at 0.428 ns (a listed miss; sign-off's port check passes at 0.331 ns). The IHP level is open only on its pending rows, since it is never placed. The cell count (85,124 placed against about 38,000 planned) stays in `signoff/pending`.
+The block is **signed off**: run 27 (`make signoff SIGNOFF_RECORD=1` at commit 6110300, `runs/r27_signoff_pass.rst`) ended in `SIGNOFF PASS hawea_rsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, in `func` and `shift` at every corner. `record` is not applicable because the run wrote its figures into `runs/signoff.csv`; run 28, a second `signoff` run of the same layout at commit 5a7a385 without `--record`, passed all 30 checks, `record` among them. The layout is `base_eco_local`. Run 16 (`make signoff` from commit 3f85fa7, `runs/r16_make_signoff.rst`) routed the block from synthesis. The ECO kept the global routes of the nets that it did not change, and repaired timing on the extracted parasitics (run 22 at commit 2d5e2a7, `runs/r22_eco_kept_routes.rst`, 2 h 48 min). The local ECO then split four long nets with a buffer halfway and buffered six input pins over the antenna ratio, rerouting only those nets (`runs/r23_local_eco.rst` for its trials on run 19's layout). The own scripts on run 27's layout pass with their self-tests, except the own clock report: it holds port registers to 0.300 ns from the mean, tighter than the specification's 0.5 ns, and `u_regs/drain` sits at 0.428 ns (a listed miss; sign-off's port check passes at 0.331 ns). The IHP level is open only on its pending rows, since it is never placed. The cell count (85,124 placed against about 38,000 planned) stays in `signoff/pending`.
 
 ## RTL freeze
 
