@@ -93,3 +93,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_gate"
 max = 300
+
+# outline fixed at RTL freeze: 2364.6 x 1977.9 um, 46% of the placeable area
+[[goal]]
+figure = "die_area_um2"
+max = 4677000
