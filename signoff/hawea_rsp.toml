@@ -304,3 +304,23 @@ sources.VSS = [
   ["met5", 0.8, 1947.52], ["met5", 2363.8, 1947.52],
   ["met5", 0.8, 1974.72], ["met5", 2363.8, 1974.72],
 ]
+
+# faults planted in a copy
+[[fault]]
+name = "late_bank_read"
+patch = "tests/faults/late_bank_read.patch"
+fails = "bench:run/test=workload"
+
+# The reset simulation is called as a script, so that it keeps the CPUs of
+# the sign-off run (make xprop pins its own).
+[[fault]]
+name = "request_no_reset"
+patch = "tests/faults/request_no_reset.patch"
+command = "scripts/xprop/run.sh . build/xprop/fault"
+says = "in_ready is x"
+
+[[fault]]
+name = "single_flop_sync"
+patch = "tests/faults/single_flop_sync.patch"
+build = "tests/faults/synth_db.sh $results/6_final.odb"
+fails = "crossings:synchroniser/u_cfg/request"
