@@ -30,7 +30,7 @@ views:
 
 # synthesis
 synth: views
-	@$(STAGE) synth $(KEYS) $(KEYS)/views.key flow/design_files.py $(SYNTH_INPUTS) -- \
+	@$(STAGE) synth $(KEYS) $(KEYS)/views.key flow/design_files.py flow/flatten_trees.tcl $(SYNTH_INPUTS) -- \
 	  sh -c '$(ORFS) clean_synth && $(ORFS) synth'
 
 # floorplan, scan flops, taps and power grid
@@ -131,6 +131,7 @@ test_check_place:
 -include flow/scan_shift.mk
 -include flow/clocks.mk
 -include flow/port_traces.mk
+-include flow/csa_equiv.mk
 
 .PHONY: ci
 

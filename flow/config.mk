@@ -48,6 +48,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS =
 export ABC_AREA = 1
 
+# Hierarchical synthesis keeps every module, so the carry-save trees are
+# flattened into their multipliers first.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/flatten_trees.tcl
+
 # The carry-save trees of the multipliers and accumulators map to the kit's
 # full and half adders. Against gates alone this took the netlist from
 # 112,595 to 71,343 cells and 11% less cell area, and every register path

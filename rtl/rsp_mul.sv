@@ -16,29 +16,6 @@ module rsp_mul #(
   localparam int DIGITS = (YW + 1) / 2;
   localparam int ROWS = DIGITS + 1;
 
-  function automatic int rows_at(int level);
-    int count;
-    count = ROWS;
-    for (int step = 0; step < level; step++) begin
-      count = (count / 3) * 2 + (count % 3);
-    end
-    return count;
-  endfunction
-
-  function automatic int tree_depth();
-    int count;
-    int depth;
-    count = ROWS;
-    depth = 0;
-    while (count > 2) begin
-      count = (count / 3) * 2 + (count % 3);
-      depth++;
-    end
-    return depth;
-  endfunction
-
-  localparam int LEVELS = tree_depth();
-
   // Booth-encode the narrower operand
   logic [XW-1:0] multiplicand;
   logic [YW-1:0] multiplier;
@@ -83,43 +60,22 @@ module rsp_mul #(
   assign partial[DIGITS] = P'(negative[DIGITS-1]) << (2 * DIGITS - 2);
 
   // reduce rows with 3:2 compressors
-  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    localparam int COUNT = rows_at(level);
-    logic [P-1:0] rows [COUNT];
+  logic [P-1:0] tree_sum;
+  logic [P-1:0] tree_carry;
 
-    if (level == 0) begin : g_start
-      assign rows = partial;
-    end else begin : g_reduce
-      localparam int ABOVE = rows_at(level - 1);
-      localparam int GROUPS = ABOVE / 3;
-
-      for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        logic [P-1:0] x;
-        logic [P-1:0] y;
-        logic [P-1:0] z;
-        logic [P-2:0] majority;
-
-        assign x = g_level[level-1].rows[3*g];
-        assign y = g_level[level-1].rows[3*g+1];
-        assign z = g_level[level-1].rows[3*g+2];
-        assign majority = (x[P-2:0] & y[P-2:0]) | (x[P-2:0] & z[P-2:0]) | (y[P-2:0] & z[P-2:0]);
-        assign rows[2*g] = x ^ y ^ z;
-        assign rows[2*g+1] = {majority, 1'b0};
-      end
-
-      for (genvar r = 3 * GROUPS; r < ABOVE; r++) begin : g_carry_over
-        assign rows[r-GROUPS] = g_level[level-1].rows[r];
-      end
-    end
-  end
+  rsp_csa_tree #(.ROWS(ROWS), .W(P)) u_tree (
+    .partial   (partial),
+    .sum_row   (tree_sum),
+    .carry_row (tree_carry)
+  );
 
   // stage one register
   logic [P-1:0] sum_row;
   logic [P-1:0] carry_row;
 
   always_ff @(posedge clk) begin
-    sum_row <= g_level[LEVELS].rows[0];
-    carry_row <= g_level[LEVELS].rows[1];
+    sum_row <= tree_sum;
+    carry_row <= tree_carry;
   end
 
   // final carry-propagate add

@@ -30,6 +30,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/flatten_trees.tcl
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 

@@ -8,7 +8,11 @@ The block is **signed off**: run 27 (`make signoff SIGNOFF_RECORD=1` at commit 6
 
 ## RTL freeze
 
-The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the runs since then called for an RTL change: the IHP level's whole `signoff` run passes bench, coverage, mutants, gate-level simulation and equivalence, and every comparison of its check against the RTL, and the port traces of the two netlists agree. From now on the RTL changes only for a reason from a report, a review or a failing test. The outline is fixed with it:
+The RTL is frozen at commit 3903709, the last one to change `rtl/`. None of the runs since then called for an RTL change: the IHP level's whole `signoff` run passes bench, coverage, mutants, gate-level simulation and equivalence, and every comparison of its check against the RTL, and the port traces of the two netlists agree. From now on the RTL changes only for a reason from a report, a review or a failing test.
+
+One such change has been made. The duplicate finder listed the carry-save compressor tree as written three times, in `rsp_mul`, `rsp_accum_mul` and `rsp_accum_square`, so the tree now stands once as the module `rsp_csa_tree`, which synthesis flattens back into each unit (`flow/flatten_trees.tcl`, since a kept tree boundary cost a third more cells). EQY proves each of the three units equal to its version at commit 3903709 at all six parameter sets that the design uses, with smtbmc and z3 (`make csa-equiv`, 11 minutes), and its self-test sees the proof fail on a tree with one inverted carry bit (`make csa-equiv-selftest`). The testbench, mutants (28 of 30, 19 of 20 in control) and coverage (99.65% of lines) give the same figures as before.
+
+The outline is fixed with the freeze:
 
 | Item | Value |
 |---|---|
