@@ -132,6 +132,8 @@ test_check_place:
 -include flow/clocks.mk
 -include flow/port_traces.mk
 -include flow/csa_equiv.mk
+-include flow/handoff.mk
+-include flow/cell_table.mk
 
 .PHONY: ci
 

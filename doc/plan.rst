@@ -106,6 +106,97 @@ measures the real figure, with every gate forced through four passes,
 and the specification bounds it by 5N + 80. ``rsp_moments`` needs under
 150 cycles per gate and ingest 2N, so neither limits the rate.
 
+Cell count
+----------
+
+The first estimate put the block at about 38,000 cells. This plan does
+not record how that estimate was made or what it counted, so the
+shortfall cannot be traced to one assumption. The synthesized netlist
+shows where the cells are. The block takes one sample in every cycle,
+so the 28 multipliers and squarers (twelve in the filter lanes, twelve
+multipliers and four squarers in the accumulator) all work at once, and
+they make up most of the logic with their carry-save trees and the eight
+40-bit accumulate stages. Sharing them over two cycles would double the
+5N cycles of a gate's sweeps, beyond the 5N + 80 that the specification
+allows.
+
+The corrected plan is the synthesized netlist itself, rolled up by unit
+in the table below. A unit's row gathers every module instance inside
+it. A part of a large unit counts only its own instances, but its cells
+include the adders and clock gates inside them. Parts are listed for
+the units that hold at least 5% of the standard cells. The ten SRAM
+macros are counted apart from the standard cells.
+
+You regenerate the table with ``make cell-table``, which reads a Yosys
+hierarchical ``synth_stat.txt`` (``CELL_TABLE_STAT``, by default the
+synthesis report of the variant being built) and names that report in
+the table's first line. The script refuses a report whose module blocks
+do not add up to the report's own totals, or that holds a line it
+cannot read, and then writes nothing. ``make cell-table-selftest`` shows
+both refusals on damaged copies of the report.
+
+.. include:: cell_table.rst
+
+The table counts the netlist as synthesized, before scan replacement.
+Sign-off counts cells in two other ways. Its size check judges the
+synthesized netlist with buffers and ties left out, against 1.5 times
+the planned size in the sign-off limits. Its placement figure counts
+every placed cell except fill, decap and taps, so it adds the clock
+tree, the repair and hold buffers, the ECO's buffers and the antenna
+diodes to the synthesized count. In run 27 that figure was 85,124
+cells.
+
+Every unit serves a function that the interface specification
+defines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``u_filter``
+     - It removes the clutter. It holds the basis table and computes the
+       coefficients in the projection sweep and the residuals in every
+       pass (interface specification, sections Filter and Basis table
+       and clutter map).
+   * - ``u_accum``
+     - It forms the sums ``R0``, ``R1`` and ``CX`` of each pass from the
+       residuals of both polarizations (interface specification, section
+       Filter).
+   * - ``u_moments``
+     - It turns the sums of the final pass into the six moment fields of
+       the record (interface specification, section Moments).
+   * - ``u_order``
+     - It holds the clutter map, computes the clutter energies and
+       applies the order rule after each pass (interface specification,
+       sections Order selection and Basis table and clutter map).
+   * - ``u_ring``
+     - It stores the accepted gates until their final pass, so that
+       ingest can take one sample per cycle while the engine works
+       (interface specification, sections Sample stream and Throughput).
+   * - ``u_output``
+     - It holds finished records in gate order on ``out_data`` until
+       ``out_ready`` takes them (interface specification, section
+       Records).
+   * - ``u_regs``
+     - It holds the registers of the address map and performs table and
+       map accesses under the access rules and the drain sequence
+       (interface specification, section Register port).
+   * - ``u_cfg``
+     - It is the ``clk_cfg`` side of the register handshake and its
+       crossing into ``clk_core`` (interface specification, sections
+       Register port and Resets).
+   * - ``u_ingest``
+     - It accepts the sample stream, numbers gates and rays and drops
+       malformed gates (interface specification, section Sample stream).
+   * - ``u_core_reset``
+     - It releases ``rst_core_n`` in step with ``clk_core`` (interface
+       specification, section Resets).
+   * - ``hawea_rsp`` glue
+     - It forms ``STATUS.DRAINED`` from the units' idle signals and
+       holds ``scan_out`` at 0 outside test mode (interface
+       specification, sections Register port and Test mode).
+
 Arithmetic and the paths that set the clock
 -------------------------------------------
 
@@ -336,3 +427,34 @@ Timing budgets
 
 The IHP reference netlist must have no setup violation at 75 MHz at the
 slow corner (1.08 V, 125 C) under the same budgets.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The own clock report (``make clock-report``) holds every port register
+within max(0.300 ns, 2% of the period) of its clock's mean arrival, which
+is 0.300 ns for ``clk_core`` and 0.800 ns for ``clk_cfg``. This is a
+design margin that the project chose. It is tighter than the
+specification's bar of 3% of the period or 500 ps, whichever is larger,
+which sign-off checks.
+
+The margin does not follow from the 5.3 ns data mover budgets alone.
+Those budgets count from the mean clock arrival, so the block's own
+timing already charges each port register's offset from the mean to
+the block's side of the path. The margin protects a chip that times
+the block with its port registers at the mean insertion delay, once the
+chip's tree has balanced the block there. The data mover's side of each
+5.3 ns path carries the same 0.4 ns setup uncertainty, which must then
+cover clock jitter, the chip tree's balance error and the offset of the
+block's port register::
+
+    own limit            max(0.300, 0.02 x 13.333) = max(0.300, 0.267) = 0.300 ns
+    specification's bar  max(0.500, 0.03 x 13.333) = max(0.500, 0.400) = 0.500 ns
+    left in 0.4 ns       0.4 - 0.300 = 0.100 ns for jitter and balance error
+    block's side         13.333 - 5.3 - 0.4 - 0.300 = 7.333 ns at least
+
+An offset at the specification's bar would exceed the 0.4 ns uncertainty
+on its own. The project gives no figure for the chip's jitter, so the
+0.100 ns is an allowance and not a derived bound. The 0.05 ns hold
+uncertainty cannot hold an offset of either size, so hold at the ports
+rests on the block's own timing against the 0.0 ns minimum delays.
