@@ -51,14 +51,14 @@ global_place: floorplan
 # repair and detailed placement
 place: global_place
 	@$(STAGE) place $(KEYS) $(KEYS)/global_place.key flow/config.mk flow/resize_setup.tcl \
-	  flow/legalize_setup.tcl -- \
+	  flow/sram_buffers.tcl flow/legalize_setup.tcl -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@$(CHECK_PLACE) --stage 3_place --legal
 
 # clock tree and timing repair
 cts: place
 	@$(STAGE) cts $(KEYS) $(KEYS)/place.key flow/config.mk flow/cts_setup.tcl flow/legalize_setup.tcl \
-	  flow/post_cts.tcl flow/cts_macros.tcl flow/clock_nets.tcl -- \
+	  flow/post_cts.tcl flow/cts_macros.tcl flow/clock_nets.tcl flow/port_clocks.tcl -- \
 	  sh -c '$(ORFS) clean_cts && $(ORFS) do-cts'
 
 # global routing with its repair and antenna diodes
@@ -92,7 +92,7 @@ finish: route
 # status behind its log, so the database itself is the proof of a good run.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_SETTINGS := ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.10 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
-  ECO_PORT_SKEW_NS=0.35 ECO_ANTENNA_ROUNDS=3
+  ECO_PORT_SKEW_NS=0.25 ECO_ANTENNA_ROUNDS=1
 ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
 eco: finish
 	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco_extract.tcl flow/eco.sh $(ECO_SETTINGS) -- \
@@ -134,6 +134,7 @@ test_check_place:
 -include flow/csa_equiv.mk
 -include flow/handoff.mk
 -include flow/cell_table.mk
+-include flow/integration.mk
 
 .PHONY: ci
 
@@ -147,7 +148,7 @@ ci:
 # nets only (flow/eco_local.tcl). The slew limit is judged 10% under the
 # SDC's 1.5 ns.
 LOCAL_VARIANT := $(FLOW_VARIANT)_eco_local
-LOCAL_SETTINGS := ECO_LOCAL_MARGIN=10 ECO_LOCAL_SPLIT_UM=400 ECO_LOCAL_ANTENNA_ROUNDS=2
+LOCAL_SETTINGS := ECO_LOCAL_MARGIN=10 ECO_LOCAL_SPLIT_UM=400 ECO_LOCAL_ANTENNA_ROUNDS=1
 
 .PHONY: eco_local signoff
 eco_local: eco

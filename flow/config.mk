@@ -76,6 +76,11 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_setup.tcl
+# A buffer beside each SRAM input whose driver is over 200 um away
+# (sram_buffers.tcl). With the router's diodes the pin's antenna limit is
+# about 550 um of met4, so a driver within 200 um needs a detour of over
+# 2.5 times to break it.
+export SRAM_BUFFER_UM = 200
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize_setup.tcl
 # The detailed-placement optimizer ignores cell padding and moved a tie cell
 # against its neighbour, so it stays off.
@@ -86,6 +91,21 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# The global-route estimate, with its resistance scaled (grt_setup.tcl),
+# read the worst setup slack of run 16 within 0.02 ns of the extraction;
+# the margin covers that and the diodes that the antenna repair adds.
+export SETUP_SLACK_MARGIN = 0.1
+
+# Clock gates over 150 um from the middle of their registers move there
+# before the tree is built (cts_setup.tcl).
+export CLOCK_GATE_REACH_UM = 150
+# Port registers within 0.2 ns of the mean clock arrival after the tree
+# (port_clocks.tcl), to leave room under the 0.3 ns that the project holds
+# them to for the routes and the ECO. A late register moves to a tree net
+# within 200 um, at most four to a net in each round.
+export PORT_CLOCK_NS = 0.2
+export PORT_CLOCK_REACH_UM = 200
+export PORT_CLOCK_LOADS = 4
 
 # Repair slew and capacitance with room to spare. Run 14's final report
 # still found 550 slew violations at the slow corner (sign-off, with the
@@ -96,5 +116,11 @@ export CAP_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/legalize_setup.tcl
+# measured against the kit's maximum-RC extraction of run 16 (grt_setup.tcl)
+export GRT_RESISTANCE_SCALE = 1.45
+# One round of antenna repair after detailed routing. The SRAM input
+# buffers and the margin repair after global routing leave it little; what
+# a round leaves goes to the ECO. Run 16 spent five rounds and 2 h on it.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 export NUM_CORES = 8

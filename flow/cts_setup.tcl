@@ -31,6 +31,47 @@ foreach port {clk_core clk_cfg} {
 }
 global_connect
 
+# Move each clock gate to the middle of the registers that it clocks.
+# Global placement leaves a gate beside its enable logic (u_filter/u_acc_gate
+# stood 1,038 um from its 529 registers in run 27), and the gated tree then
+# begins with a wire long enough to break the clock-pin slew limit. The
+# enables of the gates had 2.9 ns of setup slack or more.
+set gate_reach [expr {$::env(CLOCK_GATE_REACH_UM) * [$block getDbUnitsPerMicron]}]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match *lclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sinks
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set middle_x [expr {$sum_x / $sinks}]
+  set middle_y [expr {$sum_y / $sinks}]
+  lassign [$inst getLocation] x y
+  if {abs($middle_x - $x) + abs($middle_y - $y) > $gate_reach} {
+    $inst setLocation $middle_x $middle_y
+    incr gates_moved
+  }
+}
+detailed_placement
+utl::info FLW 946 "$gates_moved clock gates moved to the middle of their registers"
+
 # Take the SRAM clock pins off the tree until it is built. The tree builder
 # puts them on one macro tree with the 128 clock gates and balances that
 # tree badly (8.2 ns to bank 0 at the slow corner). cts_macros.tcl hangs each

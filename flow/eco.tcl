@@ -15,17 +15,12 @@
 #      still drive a slew miss and buffers the SRAM outputs that still drive
 #      too much;
 #   4. legalizes the new and changed cells only, routes the changed nets
-#      globally, and then routes the whole block again in detail along the
-#      global routes, with rounds of antenna repair.
+#      globally and in detail, and keeps every other wire, with at most
+#      ECO_ANTENNA_ROUNDS rounds of antenna diodes.
 # Nets that the repairs leave alone keep their extracted parasitics; nets
 # that they change or add are estimated from the placement.
 # Writes 6_1_fill.odb and its SDC into this variant's results, for the flow's
 # final report and GDS (make eco).
-#
-# Step 4 routed only the touched nets up to run 18, and kept every other
-# wire. That left shorts against kept wires in every try (run 18: 51 after
-# the last detailed route, 26 shorts and 3 DRC spacing errors at sign-off),
-# so the ECO now routes every signal net again in detail.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -124,6 +119,24 @@ global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the pins of each net before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 
@@ -299,29 +312,43 @@ global_connect
 utl::info FLW 981 "[dict size $changed] cells new, resized or moved"
 
 # The global router routes the nets whose pins the repairs changed or
-# moved, and every other net keeps its global route. Every signal net then
-# loses its wires, and the detailed router routes the whole block again
-# along those global routes.
-# Run 19 routed the block from a new global route instead: the detailed
-# route came out clean, but one SRAM read net took another way (0.19 pF
-# extracted before, 0.27 pF after) and its path lost 0.40 ns, to -0.283 ns
-# at sign-off.
+# moved, and those nets lose their wires: a net that is new, that gained
+# or lost a pin, or that reaches a new, resized or moved cell. Every other
+# net keeps its wires, and the detailed router routes only the nets
+# without a wire. Up to run 22 this stage destroyed every signal wire and
+# routed the whole block again along the kept global routes (2 h 48 min
+# with three antenna rounds). Its local routing now follows the local ECO
+# (flow/eco_local.tcl), which routed its changes clean on runs 19 and 22.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set destroyed 0
+set touched [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-utl::info FLW 985 "wires destroyed on $destroyed signal nets"
+utl::info FLW 985 "[dict size $touched] nets changed by the repairs; wires destroyed on $destroyed"
 # A net without a global route would not be routed (run 18: 38 such nets
 # after the incremental global route). Such a net gets its routes from
-# before the ECO; if any is still without, the whole block is routed
-# globally again, as the routing stage does.
+# before the ECO.
 set unguided {}
 set restored 0
 foreach net [unwired_nets $block] {
@@ -337,34 +364,21 @@ foreach net [unwired_nets $block] {
 }
 utl::info FLW 991 "$restored nets without a global route got their routes from before the ECO; [llength $unguided] have none"
 if {[llength $unguided] > 0} {
-  utl::warn FLW 996 "[llength $unguided] nets have no global route, e.g. [[lindex $unguided 0] getName]: the block is routed globally again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      $net clearGuides
-    }
-  }
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_new.rpt \
-    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-  # the routing stage's second antenna repair (flow/grt_antenna.tcl)
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_placement -verbose
+  utl::error FLW 996 "[llength $unguided] nets have no global route, e.g. [[lindex $unguided 0] getName]"
 }
 
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Antenna rounds stop when a round leaves as many nets as the one before:
-# the repair cannot add to nets that already carry diodes (GRT-0243).
-set antenna_nets -1
+# At most ECO_ANTENNA_ROUNDS rounds of the router's diodes. The local ECO
+# buffers the pins that diodes cannot mend.
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set count [check_antennas]
   utl::info FLW 990 "antenna round $round: $count nets over the ratio"
-  if {$count == 0 || ($antenna_nets >= 0 && $count >= $antenna_nets)} {
+  if {$count == 0} {
     break
   }
-  set antenna_nets $count
   repair_antennas
   detailed_route {*}$route_args
 }

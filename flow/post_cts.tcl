@@ -15,6 +15,8 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_nets.tcl
 report_clock_skew -digits 3
 
+source $::env(FLOW_DIR)/port_clocks.tcl
+
 repair_timing_helper
 global_connect
 detailed_placement

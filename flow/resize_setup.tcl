@@ -8,3 +8,6 @@ set_max_fanout 24 [current_design]
 # Keep the delay cells for hold repair. Picked as fanout buffers they cost
 # 1 to 1.6 ns a stage.
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+
+# Buffer the SRAM inputs with far drivers
+source $::env(FLOW_DIR)/sram_buffers.tcl

@@ -40,8 +40,9 @@ if [ -f "$done_file" ] && [ "$(cat "$done_file")" = "$key" ]; then
   exit 0
 fi
 
-echo "stage $name: running ($key)"
+echo "stage $name: running ($key), started $(date -u +%H:%M:%S)"
+start=$SECONDS
 rm -f "$done_file"
 "$@"
 echo "$key" >"$done_file"
-echo "stage $name: done"
+echo "stage $name: done at $(date -u +%H:%M:%S), $(( (SECONDS - start + 30) / 60 )) min"

@@ -29,6 +29,7 @@ rtl_checks() {
     --only lock,design,bench,mutants,coverage --out build/ci/signoff-rtl
   run_step xprop make --no-print-directory xprop XPROP_CPUS=12-14
   run_step xprop-selftest make --no-print-directory xprop-selftest XPROP_CPUS=12-14
+  run_step csa-equiv-selftest make --no-print-directory csa-equiv-selftest CSA_CPUS=12-14
 }
 
 ihp_checks() {
@@ -57,13 +58,19 @@ run_step floorplan-selftest make --no-print-directory test_check_floorplan
 run_step scan-shift make --no-print-directory scan-shift SCAN_SHIFT_CPUS=0-3
 run_step scan-shift-selftest make --no-print-directory scan-shift-selftest SCAN_SHIFT_CPUS=0-3
 
+# the plan's cell table must be the one that this synthesis gives
+run_step cell-table sh -c 'make --no-print-directory cell-table CELL_TABLE_CPUS=0-3 \
+  CELL_TABLE_OUT=build/ci/cell_table.rst && cmp build/ci/cell_table.rst doc/cell_table.rst'
+run_step cell-table-selftest make --no-print-directory cell-table-selftest CELL_TABLE_CPUS=0-3
+
 wait "$rtl_job" "$ihp_job"
 
 # count the verdicts, a missing one as a failure
 passed=0
 failed=0
-for name in rtl xprop xprop-selftest ihp-sta ihp-sta-fails ihp-early \
-    place place-selftest early floorplan floorplan-selftest scan-shift scan-shift-selftest; do
+for name in rtl xprop xprop-selftest csa-equiv-selftest ihp-sta ihp-sta-fails ihp-early \
+    place place-selftest early floorplan floorplan-selftest scan-shift scan-shift-selftest \
+    cell-table cell-table-selftest; do
   if [ "$(cat "$log/$name.status" 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else

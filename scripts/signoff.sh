@@ -15,10 +15,10 @@ echo "signoff: judging $final"
 run_step() {
   local name=$1
   shift
-  echo "signoff: $name started"
+  echo "signoff: $name started $(date -u +%H:%M:%S)"
   if "$@" > "$log/$name.log" 2>&1; then
     echo "PASS" > "$log/$name.status"
-    echo "signoff: $name passed"
+    echo "signoff: $name passed $(date -u +%H:%M:%S)"
   else
     echo "FAIL" > "$log/$name.status"
     echo "signoff: $name FAILED, last lines of $log/$name.log:"
@@ -60,12 +60,20 @@ own() {
   run_step xprop-selftest make --no-print-directory xprop-selftest XPROP_CPUS=12-14
   run_step port-traces make --no-print-directory port-traces PORT_TRACES_DB="$final"
   run_step port-traces-selftest make --no-print-directory port-traces-selftest PORT_TRACES_DB="$final"
+  run_step csa-equiv make --no-print-directory csa-equiv CSA_CPUS=12-14
+  run_step csa-equiv-selftest make --no-print-directory csa-equiv-selftest CSA_CPUS=12-14
+  run_step handoff-check make --no-print-directory handoff-check
+  run_step handoff-check-selftest make --no-print-directory handoff-check-selftest
 }
 
 if [ ! -f "$final" ]; then
   echo "signoff: FAIL $final was not built"
   exit 1
 fi
+
+# hand-off views first, since sign-off compares the committed ones with them
+run_step ihp-synth make --no-print-directory ihp-synth
+run_step handoff make --no-print-directory handoff HANDOFF_CPUS=8-14
 block &
 block_job=$!
 reference &
@@ -85,7 +93,7 @@ for status in "$log"/*.status; do
     echo "signoff: failed step $name"
   fi
 done
-expected=15
+expected=21
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "signoff: FAIL $((passed + failed)) steps gave a verdict, $expected expected"
   failed=$((failed + 1))

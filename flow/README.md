@@ -41,17 +41,19 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | floorplan | `tapcell.tcl`, `pdn.tcl` | rows cut at the halos and under any hard blockage, taps, power grid |
 | global placement | `scan_stitch.tcl` | eight chains by location (`POST_GLOBAL_PLACE_TCL`) |
 | placement repair | `resize_setup.tcl` | a fanout limit of 24, so that large nets get buffer trees |
+| placement repair | `sram_buffers.tcl` | a `buf_4` just outside the macro edge for each SRAM input whose driver stands over 200 um away, so that no long wire ends on an SRAM gate |
 | detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, new buffers on the supply nets, and cells moved out of the channel between the basis table and the clutter map |
-| clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin, and the SRAM clock pins held off the tree builder |
-| clock tree | `post_cts.tcl` | SDC read again with the tree built, then the two scripts below, then timing repair |
+| clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin, each clock gate over 150 um from the middle of its registers moved there, and the SRAM clock pins held off the tree builder |
+| clock tree | `post_cts.tcl` | SDC read again with the tree built, then the three scripts below, then timing repair |
 | clock tree | `cts_macros.tcl` | each SRAM read clock on the net of the ungated `clk_core` tree whose arrival best matches its read registers' mean, each write clock on the nearest register leaf; a pin over 150 um from its driver gets two `clkbuf_16` of its own, one at each end of the wire |
 | clock tree | `clock_nets.tcl` | every clock net whose sinks see over 170 ps of slew at the slow corner has its sinks grouped by location (groups of at most 200 um), each group behind a copy of the net's tree buffer (or, behind a clock gate, a new buffer) |
+| clock tree | `port_clocks.tcl` | each `clk_core` port register brought within 0.2 ns of the mean clock arrival: a late one moves to a nearby tree net that arrives earlier (at most four to a net in each round), the tree's delay buffers in front of a gate of late registers go, and an early one gets a `clkbuf_2` in front |
 
-The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14). After it, `grt_antenna.tcl` (`POST_GLOBAL_ROUTE_TCL`) repairs again to 30% below each antenna limit, since run 14's detailed routes still broke the rule on 202 nets, and the detailed router's repair finishes the rest. `SLEW_MARGIN` and `CAP_MARGIN` in `config.mk` leave room for the diodes that these repairs add after the slew repair.
+The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14). After it, `grt_antenna.tcl` (`POST_GLOBAL_ROUTE_TCL`) repairs again to 30% below each antenna limit, since run 14's detailed routes still broke the rule on 202 nets, and the detailed router's repair finishes the rest. The diodes come after the stage's slew repair (run 16: 2,802 diodes, and 104 slew misses at its finish). A second `repair_design` after them stopped with an inconsistent estimator (EST-0104), in every order of the incremental route that was tried, so the ECO repairs what they leave. For the stage's estimates `grt_setup.tcl` scales the platform's layer and via resistance by `GRT_RESISTANCE_SCALE` (1.45). On run 16's routed block the kit's maximum-RC extraction gave nets over 20 fF 1.14 to 1.66 times the resistance of the global-route estimate and within 15% of its capacitance; with the scale the estimate read -0.217 ns of worst setup slack and 116 slew and capacitance misses, against the extraction's -0.236 ns and 165 (-0.139 ns and 74 unscaled). Scaling the capacitance as well overshot (-0.627 ns), because the estimate already doubles the capacitance of short nets. The placement estimate of the same block read +0.316 ns, so the clock-tree stage's repair is left to the global-route stage's. `SETUP_SLACK_MARGIN` (0.1 ns) covers the remaining difference. Detailed routing has one round of antenna repair (`MAX_REPAIR_ANTENNAS_ITER_DRT`), where run 16 spent five rounds and two hours: the SRAM input buffers remove the nets that diodes cannot mend, and what the round leaves goes to the ECO.
 
-`make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.35 ns before the mean (the specification allows 0.5 ns); repairs slew and capacitance, then setup and hold with 0.1 ns margins; upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and legalizes only the new and changed cells. The global router then routes only the nets whose pins changed, every other net keeps its global route, every signal wire is destroyed, and the detailed router routes the whole block again along those routes, with up to three rounds of antenna repair that stop when a round gains nothing. Up to run 18 the ECO rerouted only the nets that it touched and kept the other wires; every such try left shorts against the kept wires. Run 19 routed the block from a new global route: routing, DRC and LVS came out clean, but one SRAM read net took another way and its path missed setup by 0.283 ns, and the rerouted clock nets broke the clock-pin slew limit at typical. Run 20 keeps the global routes.
+`make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.25 ns before the mean; repairs slew and capacitance, then setup and hold with margins; upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and legalizes only the new and changed cells, with every other cell locked. A net that is new, that gained or lost a pin, or that reaches a new, resized or moved cell loses its wire and is routed again, globally and in detail; every other net keeps its wires. One round of the router's diodes follows. Up to run 22 the stage destroyed every signal wire and routed the whole block again along the kept global routes, which took 2 h 48 min (run 22); the local routing of the local ECO had routed its changes clean on runs 19 and 22 since.
 
-`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin; each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire. Up to two further rounds buffer the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). On run 22's layout (run 27) it split 4 nets and buffered 6 pins in about 15 minutes, and the whole `signoff` run of the result passed. `make signoff` signs off the variant `<variant>_eco_local`.
+`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin; each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire. One further round buffers the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). On run 22's layout (run 27) it split 4 nets and buffered 6 pins in about 15 minutes, and the whole `signoff` run of the result passed. The two stages stay apart: the ECO judges the whole block on its extraction and repairs timing, and the local ECO mends on a fresh extraction the slew and antenna misses that the ECO's own routes leave. Both route only the nets that they change. `make signoff` signs off the variant `<variant>_eco_local`, after `make handoff` has built its hand-off views.
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
 
