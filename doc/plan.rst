@@ -125,7 +125,11 @@ in the table below. A unit's row gathers every module instance inside
 it. A part of a large unit counts only its own instances, but its cells
 include the adders and clock gates inside them. Parts are listed for
 the units that hold at least 5% of the standard cells. The ten SRAM
-macros are counted apart from the standard cells.
+macros are counted apart from the standard cells. The table below comes
+from the synthesis of run 29 (72,619 standard cells), at the RTL with
+the compressor tree written once. CI compares it with the table that
+its own synthesis gives, so a change to the RTL or to synthesis that
+moves a count must bring a new table.
 
 You regenerate the table with ``make cell-table``, which reads a Yosys
 hierarchical ``synth_stat.txt`` (``CELL_TABLE_STAT``, by default the
