@@ -128,9 +128,35 @@ Own checks
        every port in every ``clk_core`` cycle, both benches passing
      - ``make port-traces``
      - ``make port-traces-selftest``, ``out_data[5]`` inverted
+   * - the three units that hold the compressor tree equal to their
+       versions at the RTL freeze, at every parameter set in use (EQY,
+       smtbmc with z3)
+     - ``make csa-equiv``
+     - ``make csa-equiv-selftest``, one carry bit of the tree inverted
+   * - the plan's cell table rolled up from the synthesis report, its
+       totals equal to the report's
+     - ``make cell-table``
+     - ``make cell-table-selftest``, a count changed and a line cut short
+   * - hand-off abstract and timing models under a small top, port
+       timing within 0.1 ns of the block's own at each corner
+     - ``make handoff-check``
+     - ``make handoff-check-selftest``, ``out_valid`` clock-to-output
+       0.5 ns late in the ss model
+   * - integration tables (pins by edge, feed points, clocks, scan,
+       model limits) from the hand-off views and reports
+     - ``make integration-tables``
+     - ``make integration-selftest``, nine damaged inputs
 
 ``make signoff`` runs these on the final layout, beside the whole
-``signoff`` run of both levels. On run 14's final layout the scan-shift
+``signoff`` run of both levels, except the integration tables, which are
+written from its results afterwards.
+
+Three faults of this design are planted by ``signoff`` itself in a copy
+of the project (``[[fault]]`` in the sign-off configuration): a bank
+read register that loads one cycle late fails the testbench's workload
+run, a register-port request flag without its reset makes ``in_ready``
+unknown in the four-state reset simulation, and a synchronizer cut to
+one flop fails the crossing check on a synthesized database. On run 14's final layout the scan-shift
 self-test first traced one flop of chain 3 and stopped, since repair had
 put delay cells on the scan path; its chain tracer now looks through
 buffers and delay cells, and on that layout it broke chain 3 at its

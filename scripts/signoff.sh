@@ -28,11 +28,15 @@ run_step() {
 }
 
 # sky130 block, every check in both modes at every corner; with
-# SIGNOFF_RECORD=1 the run writes its figures into runs/signoff.csv
+# SIGNOFF_RECORD=1 the run writes its figures into runs/signoff.csv, and
+# with SIGNOFF_RELEASE=1 it applies the release bars
 block() {
   local record=()
   if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record=(--record)
+  fi
+  if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    record+=(--release)
   fi
   run_step hawea_rsp taskset -c 0-7 signoff run signoff/hawea_rsp.toml -j 8 \
     -D variant="$variant" --out build/signoff/hawea_rsp "${record[@]}"
