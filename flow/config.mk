@@ -102,7 +102,7 @@ export CLOCK_GATE_REACH_UM = 150
 # Port registers within 0.2 ns of the mean clock arrival after the tree
 # (port_clocks.tcl), to leave room under the 0.3 ns that the project holds
 # them to for the routes and the ECO. A late register moves to a tree net
-# within 200 um, at most four to a net in each round.
+# within 200 um, at most four to a net.
 export PORT_CLOCK_NS = 0.2
 export PORT_CLOCK_REACH_UM = 200
 export PORT_CLOCK_LOADS = 4

@@ -368,8 +368,50 @@ if {[llength $unguided] > 0} {
 }
 
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $drc_report -droute_end_iter 24 -verbose 1]
 detailed_route {*}$route_args
+
+# The router keeps the wires of untouched nets, and a new or moved cell
+# can land under one of them. Run 16's routes, patched so, stalled at 157
+# violations. Each of up to three rounds takes the wires off every net
+# that the router's last report names and routes them again.
+proc drc_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach word [lrange $line 1 end] {
+        if {[string match net:* $word]} {
+          dict set nets [string range $word 4 end] 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $nets]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set names [drc_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  set ripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  utl::info FLW 992 "rip-up round $round: [llength $names] nets in the router's report, wires taken off $ripped"
+  if {$ripped == 0} {
+    break
+  }
+  detailed_route {*}$route_args
+}
 
 # At most ECO_ANTENNA_ROUNDS rounds of the router's diodes. The local ECO
 # buffers the pins that diodes cannot mend.

@@ -5,9 +5,9 @@
 # gated against free branches coarsely, and the port registers, at the
 # north edge far from the root, came 0.19 to 0.35 ns late (run 27). A late
 # register moves to the net of the ungated tree whose arrival lies nearest
-# the mean, within PORT_CLOCK_REACH_UM; behind a clock gate, the tree's
-# delay buffers in front of the gate go one at a time instead. An early one
-# gets up to three clkbuf_2 in front of its clock pin.
+# the mean, within PORT_CLOCK_REACH_UM; behind a clock gate, the gate's
+# clock input moves to such a net instead. An early one gets up to three
+# clkbuf_2 in front of its clock pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit $::env(PORT_CLOCK_NS)
@@ -68,9 +68,10 @@ proc port_clock_gate {net} {
 }
 
 # move late registers of the ungated tree, at most PORT_CLOCK_LOADS to a
-# net in each round, since each added load delays the whole net
+# net, since each added load delays the whole net
 set moved 0
 set gates {}
+set added_loads [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set timed {}
   foreach candidate [cts_macros::candidates] {
@@ -80,7 +81,6 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend timed [list $inst $net $time]
     }
   }
-  set added_loads [dict create]
   set moves 0
   foreach pin_name $port_pins {
     set time [cts_macros::arrival $pin_name]
@@ -127,41 +127,50 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# take the tree's delay buffers out in front of gates of late registers
-set removed 0
+# move the clock input of each gate of late registers to an earlier net
+set gates_moved 0
 foreach gate [lsort -unique $gates] {
-  for {set step 0} {$step < 4} {incr step} {
-    estimate_parasitics -placement
-    set late 0
-    foreach pin_name $port_pins {
-      set db_pin [sta::sta_to_db_pin [get_pins $pin_name]]
-      if {[port_clock_gate [$db_pin getNet]] eq $gate} {
-        set time [cts_macros::arrival $pin_name]
-        if {$time ne "" && $time - $mean > $limit} {
-          set late 1
-        }
+  set late 0.0
+  foreach pin_name $port_pins {
+    set db_pin [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {[port_clock_gate [$db_pin getNet]] eq $gate} {
+      set time [cts_macros::arrival $pin_name]
+      if {$time ne ""} {
+        set late [expr {max($late, $time - $mean)}]
       }
     }
-    if {!$late} {
-      break
-    }
-    set input_net [[$gate findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match *delaybuf* [$driver getName]] ||
-        [llength [$input_net getITerms]] != 2} {
-      break
-    }
-    set name [$driver getName]
-    remove_buffers [list $name]
-    utl::info FLW 942 "[$gate getName]: delay buffer $name removed"
-    incr removed
   }
+  set input [cts_macros::arrival [$gate getName]/CLK]
+  if {$late <= $limit || $input eq ""} {
+    continue
+  }
+  set target [expr {$input - $late}]
+  set clock_iterm [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach candidate $timed {
+    lassign $candidate inst net arrival
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > $reach || $net eq [$clock_iterm getNet] ||
+        $arrival > $input - $limit / 2} {
+      continue
+    }
+    set cost [expr {abs($arrival - $target)}]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set best_net $net
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 942 "[$gate getName]: registers [format %.3f $late] ns late, no earlier net within reach"
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best_net
+  utl::info FLW 942 "[$gate getName]: registers [format %.3f $late] ns late, clock input moved to [$best_net getName]"
+  incr gates_moved
 }
+estimate_parasitics -placement
 
 # delay early registers
 estimate_parasitics -placement
@@ -194,4 +203,4 @@ foreach pin_name $port_pins {
     set worst_pin $pin_name
   }
 }
-utl::info FLW 944 "$moved port registers moved, $removed delay buffers removed, $added clock buffers added; widest $worst_pin [format %.3f $worst] ns from the mean [format %.3f $mean] ns"
+utl::info FLW 944 "$moved port registers moved, $gates_moved clock gates moved to earlier nets, $added clock buffers added; widest $worst_pin [format %.3f $worst] ns from the mean [format %.3f $mean] ns"

@@ -47,7 +47,7 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | clock tree | `post_cts.tcl` | SDC read again with the tree built, then the three scripts below, then timing repair |
 | clock tree | `cts_macros.tcl` | each SRAM read clock on the net of the ungated `clk_core` tree whose arrival best matches its read registers' mean, each write clock on the nearest register leaf; a pin over 150 um from its driver gets two `clkbuf_16` of its own, one at each end of the wire |
 | clock tree | `clock_nets.tcl` | every clock net whose sinks see over 170 ps of slew at the slow corner has its sinks grouped by location (groups of at most 200 um), each group behind a copy of the net's tree buffer (or, behind a clock gate, a new buffer) |
-| clock tree | `port_clocks.tcl` | each `clk_core` port register brought within 0.2 ns of the mean clock arrival: a late one moves to a nearby tree net that arrives earlier (at most four to a net in each round), the tree's delay buffers in front of a gate of late registers go, and an early one gets a `clkbuf_2` in front |
+| clock tree | `port_clocks.tcl` | each `clk_core` port register brought within 0.2 ns of the mean clock arrival: a late one moves to a nearby tree net that arrives earlier (at most four to a net), the clock input of a gate of late registers moves to an earlier net, and an early one gets a `clkbuf_2` in front |
 
 The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14). After it, `grt_antenna.tcl` (`POST_GLOBAL_ROUTE_TCL`) repairs again to 30% below each antenna limit, since run 14's detailed routes still broke the rule on 202 nets, and the detailed router's repair finishes the rest. The diodes come after the stage's slew repair (run 16: 2,802 diodes, and 104 slew misses at its finish). A second `repair_design` after them stopped with an inconsistent estimator (EST-0104), in every order of the incremental route that was tried, so the ECO repairs what they leave. For the stage's estimates `grt_setup.tcl` scales the platform's layer and via resistance by `GRT_RESISTANCE_SCALE` (1.45). On run 16's routed block the kit's maximum-RC extraction gave nets over 20 fF 1.14 to 1.66 times the resistance of the global-route estimate and within 15% of its capacitance; with the scale the estimate read -0.217 ns of worst setup slack and 116 slew and capacitance misses, against the extraction's -0.236 ns and 165 (-0.139 ns and 74 unscaled). Scaling the capacitance as well overshot (-0.627 ns), because the estimate already doubles the capacitance of short nets. The placement estimate of the same block read +0.316 ns, so the clock-tree stage's repair is left to the global-route stage's. `SETUP_SLACK_MARGIN` (0.1 ns) covers the remaining difference. Detailed routing has one round of antenna repair (`MAX_REPAIR_ANTENNAS_ITER_DRT`), where run 16 spent five rounds and two hours: the SRAM input buffers remove the nets that diodes cannot mend, and what the round leaves goes to the ECO.
 
