@@ -4,6 +4,10 @@ CLOCK_REPORT_CPUS ?= 8-11
 CLOCK_REPORT_WORK := build/cts/clock_report
 CLOCK_DB ?= build/flow/results/sky130hd/hawea_rsp/$(FLOW_VARIANT)/4_cts.odb
 CLOCK_SDC ?= $(basename $(CLOCK_DB)).sdc
+# the layout's extraction per corner (hawea_rsp_ss.spef and so on); empty
+# for the placement estimate
+CLOCK_SPEF_DIR ?=
+export CLOCK_SPEF_DIR
 CLOCK_DAMAGE := tests/cases/clock_sram_on_root.tcl
 CLOCK_DAMAGED_PIN := u_ring/g_bank\[0\].u_bank/u_macro/clk1
 

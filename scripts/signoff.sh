@@ -55,8 +55,9 @@ reference() {
 own() {
   run_step floorplan scripts/check_floorplan.sh "$variant" 6_final
   run_step floorplan-selftest make --no-print-directory test_check_floorplan
-  run_step clocks make --no-print-directory clock-report CLOCK_DB="$final"
-  run_step clocks-selftest make --no-print-directory clock-report-selftest CLOCK_DB="$final"
+  run_step clocks make --no-print-directory clock-report CLOCK_DB="$final" CLOCK_SPEF_DIR=build/handoff
+  run_step clocks-selftest make --no-print-directory clock-report-selftest CLOCK_DB="$final" \
+    CLOCK_SPEF_DIR=build/handoff
   run_step scan-shift make --no-print-directory scan-shift SCAN_DB="$final" SCAN_SHIFT_CPUS=12-14
   run_step scan-shift-selftest make --no-print-directory scan-shift-selftest SCAN_DB="$final" \
     SCAN_SHIFT_CPUS=12-14

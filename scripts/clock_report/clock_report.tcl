@@ -22,8 +22,22 @@ if {[info exists ::env(CLOCK_DAMAGE)] && $::env(CLOCK_DAMAGE) ne ""} {
 }
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+# Read the layout's extraction when it is given, since the placement
+# estimate put u_regs/drain 0.081 ns further from the mean than the
+# extraction did on run 27's routed layout.
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+  set spef $::env(CLOCK_SPEF_DIR)/hawea_rsp_[dict get {slow ss fast ff typical tt} $corner].spef
+  if {![file exists $spef]} {
+    puts "FAIL $corner: no parasitics at $spef"
+    exit 1
+  }
+  read_spef $spef
+  puts "clock_report: $corner parasitics from $spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+  puts "clock_report: $corner parasitics estimated from the placement"
+}
 
 set port_groups {clk_core {in_* out_*} clk_cfg {cfg_*}}
 set spread_floor 0.300
