@@ -31,7 +31,7 @@ foreach port {clk_core clk_cfg} {
 }
 global_connect
 
-# Move each clock gate to the middle of the registers that it clocks.
+# Move each clock gate among the registers that it clocks.
 # Global placement leaves a gate beside its enable logic (u_filter/u_acc_gate
 # stood 1,038 um from its 529 registers in run 27), and the gated tree then
 # begins with a wire long enough to break the clock-pin slew limit. The
@@ -64,13 +64,32 @@ foreach inst [$block getInsts] {
   set middle_x [expr {$sum_x / $sinks}]
   set middle_y [expr {$sum_y / $sinks}]
   lassign [$inst getLocation] x y
-  if {abs($middle_x - $x) + abs($middle_y - $y) > $gate_reach} {
-    $inst setLocation $middle_x $middle_y
+  if {abs($middle_x - $x) + abs($middle_y - $y) <= $gate_reach} {
+    continue
+  }
+
+  # take the place of the register nearest the middle, which can lie over
+  # a macro (run 29's first try put ring slot gates over bank 3)
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $middle_x) + abs($sink_y - $middle_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set target_x $sink_x
+      set target_y $sink_y
+    }
+  }
+  if {abs($target_x - $x) + abs($target_y - $y) > $gate_reach} {
+    $inst setLocation $target_x $target_y
     incr gates_moved
   }
 }
 detailed_placement
-utl::info FLW 946 "$gates_moved clock gates moved to the middle of their registers"
+utl::info FLW 946 "$gates_moved clock gates moved among their registers"
 
 # Take the SRAM clock pins off the tree until it is built. The tree builder
 # puts them on one macro tree with the 128 clock gates and balances that
