@@ -289,3 +289,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - as run 27
      - 743,581 (sign-off)
      - r27_signoff_pass.rst
+   * - 29
+     - 277f35b to CTS, then 84d51e7
+     - clock tree; cut off in global routing
+     - -0.29 after CTS (estimate)
+     -
+     - +0.15 after CTS (estimate)
+     - 3,918 gcell edges at 277f35b
+     - not routed
+     - 72,619 standard cells synthesized
+     - first start of a clean ``make signoff`` from an empty build folder. Its clock-gate move put the ring slot gates over bank 3 and global routing overflowed (6.06 m of wire against 5.21 m); 84d51e7 moves a gate to its register nearest the middle instead, and the run resumed from the clock tree stage with the earlier stages' inputs unchanged. It was cut off during global routing when the machine was replaced, and nothing after the clock tree was kept. Its synthesis gives the plan's cell table
