@@ -73,7 +73,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = met4
 
 # placement
-export PLACE_DENSITY = 0.58
+# Run 30 placed the ring's 704 slot registers and their read logic in the
+# spine's north-west corner at the density limit of 0.58; the clock tree and
+# hold buffers took the hottest 100 um bin there to 89% and global routing
+# overflowed (3,945 gcell edges). At 0.50 the placer spreads that corner, as
+# it does every other at the limit; the spine's mean is 46%.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_setup.tcl
 # A buffer beside each SRAM input whose driver is over 200 um away

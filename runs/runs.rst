@@ -298,4 +298,14 @@ before the clock tree. Area is the standard-cell area without macros.
      - 3,918 gcell edges at 277f35b
      - not routed
      - 72,619 standard cells synthesized
-     - first start of a clean ``make signoff`` from an empty build folder. Its clock-gate move put the ring slot gates over bank 3 and global routing overflowed (6.06 m of wire against 5.21 m); 84d51e7 moves a gate to its register nearest the middle instead, and the run resumed from the clock tree stage with the earlier stages' inputs unchanged. It was cut off during global routing when the machine was replaced, and nothing after the clock tree was kept. Its synthesis gives the plan's cell table
+     - first start of a clean ``make signoff`` from an empty build folder. Global routing overflowed (6.06 m of wire against run 16's 5.21 m). The clock-gate move, which had put ring slot gates over bank 3, was taken for the cause; 84d51e7 moves a gate to its register nearest the middle instead, and the run resumed from the clock tree stage with the earlier stages' inputs unchanged. Run 30 found the cause elsewhere. It was cut off during global routing when the machine was replaced, and nothing after the clock tree was kept. Its synthesis gives the plan's cell table
+   * - 30
+     - 84d51e7
+     - global route (overflow)
+     - -0.29 after CTS (estimate)
+     -
+     - +0.15 after CTS (estimate)
+     - 3,945 gcell edges, 6,079,120 um
+     - not routed
+     - 72,619 standard cells synthesized
+     - clean ``make signoff`` from an empty build folder (23:35 to 00:03). The overflow lay in the spine's north-west corner, where the ring's 704 slot registers and their read logic sit at the placement density limit of 0.58; the clock tree and 2,186 hold buffers took the hottest 100 um bin from 59% to 89%. Probes from its placement, at iteration 5 of global routing (run 30: 2,868): without the clock-gate move 2,687; without the SRAM input buffers 3,165; the RTL before the compressor-tree module 148 (49 at iteration 10, corner at 75%); the corner blocked 1,161 (63 at iteration 10), but the floorplan check then read 49.3% utilization against 46.0 +- 1.5. A setup margin of 0 gave the same clock tree stage. Next: density limit 0.50
