@@ -40,10 +40,11 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 | floorplan | `floorplan_sdc.tcl` | rewrites the floorplan SDC after scan replacement |
 | floorplan | `tapcell.tcl`, `pdn.tcl` | rows cut at the halos and under any hard blockage, taps, power grid |
 | global placement | `scan_stitch.tcl` | eight chains by location (`POST_GLOBAL_PLACE_TCL`) |
+| global placement | `config.mk` | a density limit of 0.50 (`PLACE_DENSITY`): at 0.58 the ring's slot registers filled the spine's north-west corner to the limit, the clock tree and hold buffers took it to 89%, and global routing overflowed there (run 30) |
 | placement repair | `resize_setup.tcl` | a fanout limit of 24, so that large nets get buffer trees |
 | placement repair | `sram_buffers.tcl` | a `buf_4` just outside the macro edge for each SRAM input whose driver stands over 200 um away, so that no long wire ends on an SRAM gate |
 | detailed placement, clock tree, global route | `legalize_setup.tcl` | one free site each side of `conb_1`, new buffers on the supply nets, and cells moved out of the channel between the basis table and the clutter map |
-| clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin, each clock gate over 150 um from the middle of its registers moved there, and the SRAM clock pins held off the tree builder |
+| clock tree | `cts_setup.tcl` | a `clkbuf_16` root beside each clock pin, each clock gate over 150 um from the middle of its registers moved to the place of the register nearest that middle, and the SRAM clock pins held off the tree builder |
 | clock tree | `post_cts.tcl` | SDC read again with the tree built, then the three scripts below, then timing repair |
 | clock tree | `cts_macros.tcl` | each SRAM read clock on the net of the ungated `clk_core` tree whose arrival best matches its read registers' mean, each write clock on the nearest register leaf; a pin over 150 um from its driver gets two `clkbuf_16` of its own, one at each end of the wire |
 | clock tree | `clock_nets.tcl` | every clock net whose sinks see over 170 ps of slew at the slow corner has its sinks grouped by location (groups of at most 200 um), each group behind a copy of the net's tree buffer (or, behind a clock gate, a new buffer) |
