@@ -191,7 +191,10 @@ utl::info FLW 984 "$skew_buffers clock buffers in front of port registers"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # 3. setup and hold
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# No buffer removal: run 31's ECO stopped in its first setup move with
+# GRT-0703, where the incremental global router found no route segment at
+# the pin where two routed nets were to be joined.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # 2b. after the timing repair, since an edit outside the repair commands
