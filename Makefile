@@ -95,7 +95,7 @@ ECO_SETTINGS := ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.10 ECO_SLEW_MARGIN=20 EC
   ECO_PORT_SKEW_NS=0.25 ECO_ANTENNA_ROUNDS=1
 ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
 eco: finish
-	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco_extract.tcl flow/eco.sh $(ECO_SETTINGS) -- \
+	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco.sh $(ECO_SETTINGS) -- \
 	  env $(ECO_SETTINGS) FLOW_CPUS=$(FLOW_CPUS) flow/eco.sh $(FLOW_VARIANT)
 
 # floorplan and scan targets on the placed design
@@ -152,7 +152,7 @@ LOCAL_SETTINGS := ECO_LOCAL_MARGIN=10 ECO_LOCAL_SPLIT_UM=400 ECO_LOCAL_ANTENNA_R
 
 .PHONY: eco_local signoff
 eco_local: eco
-	@$(STAGE) eco_local $(KEYS) $(KEYS)/eco.key flow/eco_local.tcl flow/eco_local.sh \
+	@$(STAGE) eco_local $(KEYS) $(KEYS)/eco.key flow/eco_local.tcl flow/eco_route.tcl flow/eco_local.sh \
 	  flow/eco_extract.tcl $(LOCAL_SETTINGS) -- \
 	  env $(LOCAL_SETTINGS) FLOW_CPUS=$(FLOW_CPUS) flow/eco_local.sh $(ECO_VARIANT) $(LOCAL_VARIANT)
 

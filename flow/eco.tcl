@@ -24,6 +24,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $::env(NUM_CORES)
 
 set source_dir $::env(ECO_SOURCE)
@@ -372,7 +373,7 @@ if {[llength $unguided] > 0} {
 
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 24 -verbose 1]
-detailed_route {*}$route_args
+eco_detailed_route 6 {*}$route_args
 
 # The router keeps the wires of untouched nets, and a new or moved cell
 # can land under one of them. Run 16's routes, patched so, stalled at 157
@@ -413,7 +414,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$ripped == 0} {
     break
   }
-  detailed_route {*}$route_args
+  eco_detailed_route 6 {*}$route_args
 }
 
 # At most ECO_ANTENNA_ROUNDS rounds of the router's diodes. The local ECO
@@ -425,7 +426,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     break
   }
   repair_antennas
-  detailed_route {*}$route_args
+  eco_detailed_route 6 {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 

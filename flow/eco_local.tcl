@@ -32,6 +32,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $::env(NUM_CORES)
 
 set source_dir $::env(ECO_SOURCE)
@@ -329,7 +330,7 @@ proc route_changes {resized tag} {
     utl::error FLW 959 "$unguided nets would stay unrouted"
   }
   set drc_report $::env(REPORTS_DIR)/6_eco_local_drc_$tag.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  eco_detailed_route 6 -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set channel [open $drc_report]
@@ -369,7 +370,7 @@ for {set round 1} {$round <= $::env(ECO_LOCAL_ANTENNA_ROUNDS)} {incr round} {
   }
   repair_antennas
   set drc_report $::env(REPORTS_DIR)/6_eco_local_drc_diodes$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  eco_detailed_route 6 -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set channel [open $drc_report]
