@@ -91,7 +91,15 @@ finish: route
 # report and GDS (flow/eco.tcl). The flow's run target hides the tool's exit
 # status behind its log, so the database itself is the proof of a good run.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.10 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+# Run 31's routed block read +0.074 ns of setup and +0.099 ns of hold on
+# the ECO's extraction; with margins of 0.2 and 0.1 ns and 20% and 10% on
+# slew and capacitance the ECO changed 160 cells and 375 nets, and the
+# detailed router left 1,568 violations among its new nets, also after a
+# rip-up round. The margins now leave a block that meets timing alone, and
+# the local ECO mends slew and capacitance 10% under the SDC's limits.
+# (On run 27 the local ECO's extraction read hold as sign-off did, and
+# setup 0.1 ns lower.)
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 \
   ECO_PORT_SKEW_NS=0.25 ECO_ANTENNA_ROUNDS=1
 ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
 eco: finish

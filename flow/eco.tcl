@@ -387,7 +387,9 @@ proc drc_nets {report} {
   set channel [open $report]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*srcs:} $line]} {
-      foreach word [lrange $line 1 end] {
+      # words as written, since a list reading drops the escapes of the
+      # bus bits and findNet then misses the net (run 31: 455 of 875 found)
+      foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
         if {[string match net:* $word]} {
           dict set nets [string range $word 4 end] 1
         }
@@ -397,6 +399,22 @@ proc drc_nets {report} {
   close $channel
   return [dict keys $nets]
 }
+proc drc_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+# A round that leaves as many violations as before ends the rounds (run 31:
+# 1,568 before and after its first round).
+set last_count [drc_count $drc_report]
 for {set round 1} {$round <= 3} {incr round} {
   set names [drc_nets $drc_report]
   if {[llength $names] == 0} {
@@ -415,6 +433,12 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   eco_detailed_route 6 {*}$route_args
+  set count [drc_count $drc_report]
+  utl::info FLW 993 "rip-up round $round: $count violations, $last_count before"
+  if {$count >= $last_count} {
+    break
+  }
+  set last_count $count
 }
 
 # At most ECO_ANTENNA_ROUNDS rounds of the router's diodes. The local ECO
