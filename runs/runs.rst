@@ -309,3 +309,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - not routed
      - 72,619 standard cells synthesized
      - clean ``make signoff`` from an empty build folder (23:35 to 00:03). The overflow lay in the spine's north-west corner, where the ring's 704 slot registers and their read logic sit at the placement density limit of 0.58; the clock tree and 2,186 hold buffers took the hottest 100 um bin from 59% to 89%. Probes from its placement, at iteration 5 of global routing (run 30: 2,868): without the clock-gate move 2,687; without the SRAM input buffers 3,165; the RTL before the compressor-tree module 148 (49 at iteration 10, corner at 75%); the corner blocked 1,161 (63 at iteration 10), but the floorplan check then read 49.3% utilization against 46.0 +- 1.5. A setup margin of 0 gave the same clock tree stage. Next: density limit 0.50
+   * - 31
+     - 3150a96; ECO at 08cd38c, ab787f1, bd3c839
+     - detailed route; ECO stalled
+     - +0.074 (ss, func), ECO's extraction of the routed block
+     - 0
+     - +0.099 (ff), ECO's extraction
+     - 0, 5,263,961 um
+     - 0 router violations after detailed routing; the ECO's router left 431 to 1,568
+     - 72,619 standard cells synthesized
+     - r31_clean_signoff.rst
