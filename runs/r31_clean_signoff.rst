@@ -91,6 +91,31 @@ was not found in this run. The local ECO on run 22's fully rerouted
 layout routed its changes clean (run 27), and the ECO's full reroute
 along kept global routes routed clean in 2 h 48 min (run 22).
 
+Sign-off of the routed block before the ECO
+-------------------------------------------
+
+``signoff run signoff/hawea_rsp.toml -D variant=base --only
+corners,parasitics,slack,clocks,electrical,antenna,routing`` on the
+finish stage's layout (its own ``--out``, CPUs 4-7) read:
+
+::
+
+    PASS  routing      6 of 6 items passed
+    PASS  corners, parasitics
+    FAIL  slack        setup/func/ss_100C_1v60: -0.041622 ns, out_ready to u_output/skid_data[109]; 2 of 15244 endpoints miss, by 0.05858 ns in all
+    FAIL  electrical   slew at ss: 342 pins over, worst u_filter/wire9599/A 2.585 ns (at most 1.5); capacitance at ss: 22 pins over;
+                       at tt 2 slew and 4 capacitance pins over, at ff 3 capacitance pins (SRAM dout1 pins of banks 4 and 6)
+    FAIL  clocks       clock-pin slew at tt 319.83 ps (at most 150), u_ring/g_bank[0].held[21]; 25 of 7318 pins over; the port-register checks pass
+    FAIL  antenna      14 nets, e.g. table_wdata[15] on met3 at u_filter/u_table/place5730/A (ratio 923.62, at most 400)
+    hold               +0.0996 ns (figures line)
+
+So the layout that one ``make signoff`` routes needs, before sign-off,
+a setup repair of 0.042 ns on one input path, the slew and capacitance
+repair of a few long nets, the clock-pin slew of 25 read-register clock
+pins, and 14 antenna nets: the ECO's work, which stalled here. The ECO's
+own extraction had read setup at +0.074 ns, 0.116 ns above sign-off on
+this path.
+
 Open
 ----
 
