@@ -87,7 +87,15 @@ upsized buffer ``u_ring/g_bank[0].u_bank/place6922`` shorts a kept net,
 The same nets come back after their wires are taken off, so the cause
 lies in what the router keeps or follows (the kept wires of the other
 nets, or the incremental global routes), not in the nets themselves. It
-was not found in this run. The local ECO on run 22's fully rerouted
+was not found in this run, but two probes on the routed block narrowed
+it. Read without any change (fillers removed, the incremental global
+route started and ended, then the detailed router for three passes), the
+router stopped on the same pin without an access point, so that stop
+comes from routing the routed database again, not from the ECO's edits.
+With the retry of ``flow/eco_route.tcl`` it took the wires off the six
+nets of that flop and routed them: 23 violations after the first pass,
+0 after the second. The stall therefore comes with the ECO's own
+changes (38 cells and 81 nets in try 4), not with the retry. The local ECO on run 22's fully rerouted
 layout routed its changes clean (run 27), and the ECO's full reroute
 along kept global routes routed clean in 2 h 48 min (run 22).
 
