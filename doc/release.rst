@@ -67,8 +67,8 @@ be written again.
 Run 31, one ``make signoff`` from an empty build folder at commit
 3150a96, built the block to a detailed route with 0 router violations in
 1 h 34 min, with one antenna round. Its ECO stalled on 431 router
-violations that rerouting the named nets did not remove, so no sign-off
-ran on it (the run's record gives the stage times and the four tries of
+violations that rerouting the named nets did not remove, so no whole
+sign-off ran on it (the run's record gives the stage times and the four tries of
 the ECO).
 
 Open items

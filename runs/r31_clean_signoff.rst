@@ -8,7 +8,7 @@ block from the RTL to a detailed route with 0 router violations in
 the same command run again in the same build folder (commits 08cd38c,
 ab787f1 and bd3c839); none of them changes an input of the stages before
 the ECO, so their content digests left synthesis to the finish stage as
-run 31 had built them. No sign-off ran on this layout: the block's last
+run 31 had built them. No whole sign-off ran on this layout (a partial one on the routed block is below): the block's last
 whole sign-off is run 27's.
 
 Stage times (CPUs 0-7, eight threads)

@@ -37,7 +37,7 @@ The SRAM timing rests on the macros' typical-corner Liberty, the only view that 
 
 What is closed: the block signed off in run 27 (`SIGNOFF PASS hawea_rsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, in `func` and `shift` at every corner; run 28, a second `signoff` run of that layout at commit 5a7a385 without `--record`, passed all 30 checks). That layout was assembled across three commits: the route of run 16 (3f85fa7), the ECO of run 22 (2d5e2a7) and the local ECO at 6110300. The own scripts on it passed with their self-tests, except the own clock report, which holds port registers to 0.300 ns from the mean clock arrival and read `u_regs/drain` at 0.428 ns (sign-off's port check passed at 0.331 ns). The IHP level is open only on its pending rows, since it is never placed.
 
-What is open: a layout built by one `make signoff` from an empty build folder, and with it release 1.0. Run 31 (`runs/r31_clean_signoff.rst`) brought the block from the RTL at commit 3150a96 to a detailed route with 0 router violations in 1 h 34 min, with one antenna round in detailed routing, and its ECO's extraction read setup +0.074 ns and hold +0.099 ns before any repair. Its ECO then stalled: the detailed routing of the changed nets left 431 violations that rerouting the named nets did not remove. No sign-off ran on that layout, and the hand-off views, the release run (`signoff run signoff/hawea_rsp.toml --release`) and the release notes wait for a layout of record. The open items and known limits are in `doc/release.rst`.
+What is open: a layout built by one `make signoff` from an empty build folder, and with it release 1.0. Run 31 (`runs/r31_clean_signoff.rst`) brought the block from the RTL at commit 3150a96 to a detailed route with 0 router violations in 1 h 34 min, with one antenna round in detailed routing, and its ECO's extraction read setup +0.074 ns and hold +0.099 ns before any repair. Its ECO then stalled: the detailed routing of the changed nets left 431 violations that rerouting the named nets did not remove. No whole sign-off ran on that layout (sign-off's timing, electrical, clock, antenna and routing checks on its routed block before the ECO are in its record), and the hand-off views, the release run (`signoff run signoff/hawea_rsp.toml --release`) and the release notes wait for a layout of record. The open items and known limits are in `doc/release.rst`.
 
 ## Hand-off views
 
