@@ -103,7 +103,8 @@ ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=0 ECO
   ECO_PORT_SKEW_NS=0.25 ECO_ANTENNA_ROUNDS=1
 ECO_RESULTS := $(WORK)/results/sky130hd/hawea_rsp
 eco: finish
-	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco.sh $(ECO_SETTINGS) -- \
+	@$(STAGE) eco $(KEYS) $(KEYS)/finish.key flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco.sh \
+	  flow/clock_nets.tcl $(ECO_SETTINGS) -- \
 	  env $(ECO_SETTINGS) FLOW_CPUS=$(FLOW_CPUS) flow/eco.sh $(FLOW_VARIANT)
 
 # floorplan and scan targets on the placed design

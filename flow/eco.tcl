@@ -14,9 +14,14 @@
 #   3. repairs setup and hold with margins, then upsizes the buffers that
 #      still drive a slew miss and buffers the SRAM outputs that still drive
 #      too much;
-#   4. legalizes the new and changed cells only, routes the changed nets
-#      globally and in detail, and keeps every other wire, with at most
-#      ECO_ANTENNA_ROUNDS rounds of antenna diodes.
+#   4. splits the clock nets whose sinks see too much slew, as the clock
+#      tree stage does;
+#   5. legalizes the new and changed cells only, routes the changed nets
+#      globally, and in detail together with the nets whose global routes
+#      share a gcell with theirs; every other net keeps its wires; then at
+#      most ECO_ANTENNA_ROUNDS rounds of antenna diodes.
+# The SDC is read again over the extraction, so that the port budgets count
+# from the mean clock arrival of the routed tree, as sign-off counts them.
 # Nets that the repairs leave alone keep their extracted parasitics; nets
 # that they change or add are estimated from the placement.
 # Writes 6_1_fill.odb and its SDC into this variant's results, for the flow's
@@ -64,6 +69,20 @@ foreach corner {slow fast} {
     utl::error FLW 986 "no parasitics at $spef"
   }
   read_spef -corner $corner $spef
+}
+# The port budgets count from the mean clock arrival at the registers
+# (constraints/hawea_rsp.sdc), which the SDC written by the flow holds as
+# the reference pins that the clock-tree stage chose. On run 31's routed
+# block the mean had moved: the ECO read out_ready to u_output/skid_data
+# at +0.074 ns with that SDC and -0.030 ns with the SDC read again, as
+# sign-off reads it (-0.042 ns). The SDC is read again here, as after the
+# clock tree (flow/post_cts.tcl), and the parasitics after it, since a load
+# that the SDC sets after the parasitics is timed wrongly until they are
+# read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
 }
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -287,7 +306,38 @@ foreach pin_name [violating_pins max_capacitance] {
   incr dout_buffers
 }
 
-# 4. legalize the new and changed cells only
+# 2c. clock nets whose sinks see more than the clock-tree stage's slew
+# target at the slow corner on the extracted wires, split by location as
+# that stage splits them (flow/clock_nets.tcl). On run 31's routed block
+# a bank's read-clock leaf ran 700 um from its clkbuf_16 to nine registers
+# and gave them 320 ps of clock slew at the typical corner (sign-off: at
+# most 150 ps), though the stage's estimate had read it under its target.
+# The stage's own rounds estimate every net from the placement again, which
+# would drop the extraction, so only its procedures are taken: the file
+# without its last line, the call of those rounds. The split edits the
+# database directly, so it comes after the last repair command (EST-0104).
+set channel [open $::env(FLOW_DIR)/clock_nets.tcl]
+set text [read $channel]
+close $channel
+if {![regsub {\nclock_nets::repair\s*$} $text "\n" text]} {
+  utl::error FLW 915 "flow/clock_nets.tcl does not end with the call of clock_nets::repair"
+}
+namespace eval :: $text
+# names apart from the clock-tree stage's clock_split_N
+set clock_nets::index 100000
+if {[$block findInst clock_split_$clock_nets::index] ne "NULL"} {
+  utl::error FLW 916 "clock_split_$clock_nets::index exists already"
+}
+lassign [clock_nets::bad_nets] worst clock_nets_over
+utl::info FLW 917 [format "clock nets: worst clock-pin slew %.3f ns at the slow corner, %d nets over %.3f ns" \
+  $worst [llength $clock_nets_over] $clock_nets::slew_target]
+set clock_buffers 0
+foreach net $clock_nets_over {
+  incr clock_buffers [clock_nets::split $net]
+}
+utl::info FLW 918 "clock nets: $clock_buffers new clock drivers"
+
+# 5. legalize the new and changed cells only
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -371,69 +421,33 @@ if {[llength $unguided] > 0} {
   utl::error FLW 996 "[llength $unguided] nets have no global route, e.g. [[lindex $unguided 0] getName]"
 }
 
+# The neighbours of the changed nets lose their wires too: every net whose
+# global route crosses a gcell that a changed net's crosses
+# (flow/eco_route.tcl). Among kept wires, run 31's 81 changed nets stalled
+# at 431 violations, 414 of them against kept nets.
+eco_widen_reroute
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 24 -verbose 1]
 eco_detailed_route 6 {*}$route_args
 
-# The router keeps the wires of untouched nets, and a new or moved cell
-# can land under one of them. Run 16's routes, patched so, stalled at 157
-# violations. Each of up to three rounds takes the wires off every net
-# that the router's last report names and routes them again.
-proc drc_nets {report} {
-  set nets [dict create]
-  if {![file exists $report]} {
-    return {}
-  }
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:} $line]} {
-      # words as written, since a list reading drops the escapes of the
-      # bus bits and findNet then misses the net (run 31: 455 of 875 found)
-      foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
-        if {[string match net:* $word]} {
-          dict set nets [string range $word 4 end] 1
-        }
-      }
-    }
-  }
-  close $channel
-  return [dict keys $nets]
-}
-proc drc_count {report} {
-  set count 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $channel
-  }
-  return $count
-}
-# A round that leaves as many violations as before ends the rounds (run 31:
-# 1,568 before and after its first round).
-set last_count [drc_count $drc_report]
-for {set round 1} {$round <= 3} {incr round} {
-  set names [drc_nets $drc_report]
+# Up to three rounds take the wires off the nets that the router's last
+# report names and off their neighbours (flow/eco_route.tcl), and route
+# again. Rerouting only the named nets had given the same count (run 31:
+# 1,568 and 431 before and after). A round that does not lower the count
+# ends the rounds.
+set last_count [eco_drc_count $drc_report]
+for {set round 1} {$round <= 3 && $last_count > 0} {incr round} {
+  set names [eco_drc_nets $drc_report]
   if {[llength $names] == 0} {
     break
   }
-  set ripped 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  utl::info FLW 992 "rip-up round $round: [llength $names] nets in the router's report, wires taken off $ripped"
+  set ripped [eco_widen_reroute $names]
+  utl::info FLW 992 "rip-up round $round: [llength $names] nets in the router's report; wires taken off $ripped nets"
   if {$ripped == 0} {
     break
   }
   eco_detailed_route 6 {*}$route_args
-  set count [drc_count $drc_report]
+  set count [eco_drc_count $drc_report]
   utl::info FLW 993 "rip-up round $round: $count violations, $last_count before"
   if {$count >= $last_count} {
     break
@@ -455,16 +469,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # the router's own count of violations left in the last pass
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $channel
-}
+set violations [eco_drc_count $drc_report]
 utl::info FLW 989 "the last detailed routing left $violations violations ($drc_report)"
 set unwired [unwired_nets $block]
 if {[llength $unwired] > 0} {

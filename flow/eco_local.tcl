@@ -331,17 +331,17 @@ proc route_changes {resized tag} {
   }
   set drc_report $::env(REPORTS_DIR)/6_eco_local_drc_$tag.rpt
   eco_detailed_route 6 -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $channel
-  }
+  set violations [eco_drc_count $drc_report]
   utl::info FLW 975 "$tag: the detailed routing left $violations violations ($drc_report)"
+  # Among kept wires the router can stall (run 31's ECO: 431 violations);
+  # the neighbours of the nets without a wire then lose theirs too
+  # (flow/eco_route.tcl), and the router runs once more.
+  if {$violations > 0} {
+    eco_widen_reroute [eco_drc_nets $drc_report]
+    eco_detailed_route 6 -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set violations [eco_drc_count $drc_report]
+    utl::info FLW 920 "$tag: with the neighbours rerouted the detailed routing left $violations violations"
+  }
   return $violations
 }
 
@@ -371,16 +371,7 @@ for {set round 1} {$round <= $::env(ECO_LOCAL_ANTENNA_ROUNDS)} {incr round} {
   repair_antennas
   set drc_report $::env(REPORTS_DIR)/6_eco_local_drc_diodes$round.rpt
   eco_detailed_route 6 -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $channel
-  }
+  set violations [eco_drc_count $drc_report]
   set report $::env(REPORTS_DIR)/eco_local_antennas_round$round.log
   set count [check_antennas -report_file $report]
   utl::info FLW 956 "antenna round $round: $count nets over the ratio after the diodes; the router left $violations violations"
