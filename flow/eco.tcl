@@ -17,9 +17,8 @@
 #   4. splits the clock nets whose sinks see too much slew, as the clock
 #      tree stage does;
 #   5. legalizes the new and changed cells only, routes the changed nets
-#      globally, and in detail together with the nets whose global routes
-#      share a gcell with theirs; every other net keeps its wires; then at
-#      most ECO_ANTENNA_ROUNDS rounds of antenna diodes.
+#      globally, and then the whole block in detail along the global
+#      routes, with at most ECO_ANTENNA_ROUNDS rounds of antenna diodes.
 # The SDC is read again over the extraction, so that the port budgets count
 # from the mean clock arrival of the routed tree, as sign-off counts them.
 # Nets that the repairs leave alone keep their extracted parasitics; nets
@@ -421,39 +420,14 @@ if {[llength $unguided] > 0} {
   utl::error FLW 996 "[llength $unguided] nets have no global route, e.g. [[lindex $unguided 0] getName]"
 }
 
-# The neighbours of the changed nets lose their wires too: every net whose
-# global route crosses a gcell that a changed net's crosses
-# (flow/eco_route.tcl). Among kept wires, run 31's 81 changed nets stalled
-# at 431 violations, 414 of them against kept nets.
-eco_widen_reroute
+# Every signal net loses its wires, and the detailed router routes the
+# block again along the global routes (flow/eco_route.tcl): among kept
+# wires it stalled on run 31's changes, at 431 violations with the 81
+# changed nets rerouted and at 11,250 with their 25,864 neighbours as well.
+eco_full_reroute
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter 24 -verbose 1]
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 eco_detailed_route 6 {*}$route_args
-
-# Up to three rounds take the wires off the nets that the router's last
-# report names and off their neighbours (flow/eco_route.tcl), and route
-# again. Rerouting only the named nets had given the same count (run 31:
-# 1,568 and 431 before and after). A round that does not lower the count
-# ends the rounds.
-set last_count [eco_drc_count $drc_report]
-for {set round 1} {$round <= 3 && $last_count > 0} {incr round} {
-  set names [eco_drc_nets $drc_report]
-  if {[llength $names] == 0} {
-    break
-  }
-  set ripped [eco_widen_reroute $names]
-  utl::info FLW 992 "rip-up round $round: [llength $names] nets in the router's report; wires taken off $ripped nets"
-  if {$ripped == 0} {
-    break
-  }
-  eco_detailed_route 6 {*}$route_args
-  set count [eco_drc_count $drc_report]
-  utl::info FLW 993 "rip-up round $round: $count violations, $last_count before"
-  if {$count >= $last_count} {
-    break
-  }
-  set last_count $count
-}
 
 # At most ECO_ANTENNA_ROUNDS rounds of the router's diodes. The local ECO
 # buffers the pins that diodes cannot mend.

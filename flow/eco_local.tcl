@@ -333,14 +333,14 @@ proc route_changes {resized tag} {
   eco_detailed_route 6 -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set violations [eco_drc_count $drc_report]
   utl::info FLW 975 "$tag: the detailed routing left $violations violations ($drc_report)"
-  # Among kept wires the router can stall (run 31's ECO: 431 violations);
-  # the neighbours of the nets without a wire then lose theirs too
-  # (flow/eco_route.tcl), and the router runs once more.
+  # Among kept wires the router can stall (run 31's ECO: 431 violations
+  # among 81 changed nets); the whole block is then routed again
+  # (flow/eco_route.tcl).
   if {$violations > 0} {
-    eco_widen_reroute [eco_drc_nets $drc_report]
+    eco_full_reroute
     eco_detailed_route 6 -output_drc $drc_report -droute_end_iter 64 -verbose 1
     set violations [eco_drc_count $drc_report]
-    utl::info FLW 920 "$tag: with the neighbours rerouted the detailed routing left $violations violations"
+    utl::info FLW 920 "$tag: routed again as a whole, the detailed routing left $violations violations"
   }
   return $violations
 }

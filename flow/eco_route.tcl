@@ -33,76 +33,28 @@ proc eco_detailed_route {max_attempts args} {
   utl::error FLW 998 "detailed routing stopped on pins without access points in $max_attempts tries"
 }
 
-# Takes the wires off every net whose global route crosses a gcell that
-# the global route of a seed net crosses, so that the detailed router can
-# move the neighbours of the nets that it routes again. The seeds are the
-# nets given by name, or else every net without a wire. Run 31's ECO
-# routed its 81 changed nets among kept wires and stalled at 431
-# violations, 414 of them between a changed net and a kept one, many at the
-# router's worker boundaries every 48.3 um; rerouting the nets that its
-# report named gave 431 again. Returns the number of nets that lost wires.
-proc eco_widen_reroute {{names {}}} {
+# Takes the wires off every signal net, so that the detailed router routes
+# the whole block again along the global routes that the database holds:
+# those of the routed block for the nets that the ECO left alone, and the
+# incremental global router's for the nets that it changed. Among kept
+# wires the router stalled: run 31's ECO routed its 81 changed nets to 431
+# violations, 414 of them against kept nets, and rerouting the nets that
+# its report named gave 431 again; with every net whose global route
+# shares a gcell with a changed net's rerouted as well (25,864 nets) it
+# stalled at 11,250 from its tenth pass on. The routing stage itself,
+# which starts from no wire, routed the same block to 0 (run 31).
+# Returns the number of nets that lost their wires.
+proc eco_full_reroute {} {
   set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-  set seeds {}
-  if {[llength $names] > 0} {
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend seeds $net
-      }
-    }
-  } else {
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-        continue
-      }
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        lappend seeds $net
-      }
-    }
-  }
-  set cells [dict create]
-  foreach net $seeds {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set x [expr {[$box xMin] / $step_x}]} {$x < [$box xMax] / $step_x} {incr x} {
-        for {set y [expr {[$box yMin] / $step_y}]} {$y < [$box yMax] / $step_y} {incr y} {
-          dict set cells $x,$y 1
-        }
-      }
-    }
-  }
   set taken 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    set hit 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set x [expr {[$box xMin] / $step_x}]} {!$hit && $x < [$box xMax] / $step_x} {incr x} {
-        for {set y [expr {[$box yMin] / $step_y}]} {$y < [$box yMax] / $step_y} {incr y} {
-          if {[dict exists $cells $x,$y]} {
-            set hit 1
-            break
-          }
-        }
-      }
-      if {$hit} {
-        break
-      }
-    }
-    if {$hit} {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr taken
   }
-  utl::info FLW 919 "[llength $seeds] seed nets cross [dict size $cells] gcells; wires taken off $taken nets that cross them"
+  utl::info FLW 919 "wires taken off all $taken signal nets; the detailed router routes the block again"
   return $taken
 }
 
