@@ -52,9 +52,9 @@ Runs use eight threads pinned to `FLOW_CPUS` (default `0-7`). `FLOW_VARIANT=name
 
 The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes the tree builder's non-default rules off the clock nets: with them the router charged a gated root 200 tracks in one gcell (GRT-0232), the stage's antenna repair stopped on congestion (run 10), and the antenna repair after detailed routing stopped on a clock net (GRT-0183, run 12). Without them the stage's own antenna repair converges (run 14). After it, `grt_antenna.tcl` (`POST_GLOBAL_ROUTE_TCL`) repairs again to 30% below each antenna limit, since run 14's detailed routes still broke the rule on 202 nets, and the detailed router's repair finishes the rest. The diodes come after the stage's slew repair (run 16: 2,802 diodes, and 104 slew misses at its finish). A second `repair_design` after them stopped with an inconsistent estimator (EST-0104), in every order of the incremental route that was tried, so the ECO repairs what they leave. For the stage's estimates `grt_setup.tcl` scales the platform's layer and via resistance by `GRT_RESISTANCE_SCALE` (1.45). On run 16's routed block the kit's maximum-RC extraction gave nets over 20 fF 1.14 to 1.66 times the resistance of the global-route estimate and within 15% of its capacitance; with the scale the estimate read -0.217 ns of worst setup slack and 116 slew and capacitance misses, against the extraction's -0.236 ns and 165 (-0.139 ns and 74 unscaled). Scaling the capacitance as well overshot (-0.627 ns), because the estimate already doubles the capacitance of short nets. The placement estimate of the same block read +0.316 ns, so the clock-tree stage's repair is left to the global-route stage's. `SETUP_SLACK_MARGIN` (0.1 ns) covers the remaining difference. Detailed routing has one round of antenna repair (`MAX_REPAIR_ANTENNAS_ITER_DRT`), where run 16 spent five rounds and two hours: the SRAM input buffers remove the nets that diodes cannot mend, and what the round leaves goes to the ECO.
 
-`make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.25 ns before the mean; repairs slew and capacitance, then setup and hold with margins; upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and legalizes only the new and changed cells, with every other cell locked. A net that is new, that gained or lost a pin, or that reaches a new, resized or moved cell loses its wire and is routed again, globally and in detail; every other net keeps its wires. A detailed routing that stops on a pin without an access point (DRT-1231, run 31) takes the wires off the nets of that pin's cell and runs again (`eco_route.tcl`), and up to three rip-up rounds take the wires off the nets that the router's report names, until a round does not lower the count. The setup repair removes no buffers, since a removal on routed nets stopped the incremental router (GRT-0703, run 31), and the margins (0.05 ns of setup and hold, none on slew and capacitance) leave a block that met timing alone, since run 31's router kept 431 to 1,568 violations among the nets that the ECO changed; that stall is open (`runs/r31_clean_signoff.rst`). One round of the router's diodes follows. Up to run 22 the stage destroyed every signal wire and routed the whole block again along the kept global routes, which took 2 h 48 min (run 22); the local routing of the local ECO had routed its changes clean on runs 19 and 22 since.
+`make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It then reads the project's SDC again, as the flow does after the clock tree, and the parasitics after it: the port budgets count from the mean clock arrival, and the SDC that the flow writes holds the reference pins that the clock-tree stage chose. On run 31's routed block the mean had moved, and the ECO read the path from `out_ready` to `u_output/skid_data[109]` at +0.074 ns where sign-off read -0.042 ns; with the SDC read again the ECO reads -0.030 ns. It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.25 ns before the mean; repairs slew and capacitance, then setup and hold with margins (0.05 ns of setup and hold, none on slew and capacitance); upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and splits every clock net whose sinks see more than 0.170 ns of slew at the slow corner on the extracted wires, with the procedures of `clock_nets.tcl` (on run 31's routed block a bank's read-clock leaf ran 700 um from its `clkbuf_16` to nine registers, 320 ps at the typical corner at sign-off, where the clock-tree stage's placement estimate had read it under its target; the ECO found 14 such nets and added 17 drivers). It legalizes only the new and changed cells, with every other cell locked, routes the changed nets globally, and then takes the wires off every signal net and routes the whole block again in detail along the global routes (`eco_route.tcl`), with one round of the router's diodes. The setup repair removes no buffers, since a removal on routed nets stopped the incremental router (GRT-0703, run 31). A detailed routing that stops on a pin without an access point (DRT-1231, run 31) takes the wires off the nets of that pin's cell and runs again. The ECO therefore re-routes every net, not only the changed ones: among kept wires the detailed router stalled on run 31's changes, at 431 violations with the 81 changed nets rerouted (414 of them against kept nets, many at its worker boundaries every 48.3 um, and the same count after the named nets were rerouted), and at 11,250 from its tenth pass on with the 25,864 nets whose global routes share a gcell with a changed net rerouted as well, while the routing stage, which starts from no wire, routes the same block to 0. Up to run 22 the stage did the same and took 2 h 48 min with three antenna rounds.
 
-`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin; each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire. One further round buffers the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). On run 22's layout (run 27) it split 4 nets and buffered 6 pins in about 15 minutes, and the whole `signoff` run of the result passed. The two stages stay apart: the ECO judges the whole block on its extraction and repairs timing, and the local ECO mends on a fresh extraction the slew and antenna misses that the ECO's own routes leave. Both route only the nets that they change. `make signoff` signs off the variant `<variant>_eco_local`, after `make handoff` has built its hand-off views.
+`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin; each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire; if that routing leaves violations, the whole block is routed again as in the ECO. One further round buffers the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). On run 22's layout (run 27) it split 4 nets and buffered 6 pins in about 15 minutes, and the whole `signoff` run of the result passed. The two stages stay apart: the ECO judges the whole block on its extraction and repairs timing, and the local ECO mends on a fresh extraction the slew and antenna misses that the ECO's own routes leave. The local ECO routes only the nets that it changes when that routing comes out clean; the ECO routes the whole block again. `make signoff` signs off the variant `<variant>_eco_local`, after `make handoff` has built its hand-off views.
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
 
