@@ -76,7 +76,26 @@ try        commit      result
                        cells and 81 nets changed; the router stayed at 431
                        violations, and a rip-up round of 248 nets gave 431
                        again
+5          9211916     the SDC read again over the extraction (setup on the
+                       out_ready path -0.030 ns), 14 clock nets split with
+                       17 new drivers, 70 cells and 123 nets changed; the
+                       wires taken off the 25,864 nets whose global routes
+                       share a gcell with a changed net's as well; the
+                       router went from 59,816 violations to 11,250 by its
+                       tenth pass and stayed there to its 24th (met1 shorts
+                       6,371 at the fifth); a rip-up round of the same kind
+                       around the 6,921 named nets took the wires off
+                       82,922 nets and was stopped by hand, since 1410556
+                       routes the whole block again
 =========  ==========  ====================================================
+
+A probe before try 5 (CPUs 0-7, then 8-14) took the state of try 4
+just before its detailed routing, took the wires off the 21,803 nets
+whose global routes cross a gcell of the 81 changed nets, and routed:
+50,886 violations after the first pass and 28,660 after the second, when
+it was stopped for try 5. Of try 4's 431 violations, 414 lay between a
+changed net and a kept one, 11 between two changed nets and 6 on one
+changed net.
 
 The violations of try 4 are shorts and spacing between nets, on met2
 (223), met1 (110), met4 (58) and met3 (40), most in the spine's corridor

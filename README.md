@@ -93,4 +93,4 @@ make ci
 
 `.ci/run` calls it. It runs `signoff run signoff/hawea_rsp.toml --only lock,design,bench,mutants,coverage`, the Icarus reset check and its self-test, the self-test of the compressor-tree proof, the IHP synthesis with its setup check, self-test and `signoff --early`, the sky130 flow through detailed placement with its placement gate and self-test, `signoff --early` on the placed database, the floorplan check, the scan shift simulation, each with its self-test, and a comparison of the plan's cell table with the one that this synthesis gives, with the table's self-test. It ends with a line `N passed, N failed`.
 
-`make` builds the flow through placement; `make cts`, `make global_route`, `make route` and `make finish` continue it, and `make eco` repairs the routed block against the kit's corner extraction (port-register clock skew, slew, capacitance, setup and hold) and routes again only the nets that it changes, into the variant `base_eco` (`flow/eco.sh`). Each stage runs again only when the content of its inputs changes. `make eco_local` then mends what the ECO leaves on its layout and reroutes only the nets that it changes, into the variant `base_eco_local` (`flow/eco_local.sh`): long nets with slew misses get a buffer halfway, other drivers of slew and capacitance misses are upsized, and input pins over the antenna ratio get diodes or a buffer beside them. `make signoff` builds the local ECO's layout, builds the hand-off views from it (`make handoff`), and then runs the whole `signoff` of both levels and every own check on it (`scripts/signoff.sh`).
+`make` builds the flow through placement; `make cts`, `make global_route`, `make route` and `make finish` continue it, and `make eco` repairs the routed block against the kit's corner extraction (port-register clock skew, slew, capacitance, setup, hold and clock-pin slew) and routes the whole block again in detail along the global routes, into the variant `base_eco` (`flow/eco.sh`; routing only the changed nets among the kept wires stalled, `flow/README.md`). Each stage runs again only when the content of its inputs changes. `make eco_local` then mends what the ECO leaves on its layout and reroutes only the nets that it changes, into the variant `base_eco_local` (`flow/eco_local.sh`): long nets with slew misses get a buffer halfway, other drivers of slew and capacitance misses are upsized, and input pins over the antenna ratio get diodes or a buffer beside them. `make signoff` builds the local ECO's layout, builds the hand-off views from it (`make handoff`), and then runs the whole `signoff` of both levels and every own check on it (`scripts/signoff.sh`).
