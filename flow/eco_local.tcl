@@ -113,6 +113,52 @@ foreach pin_name [concat [violating_pins max_slew] [violating_pins max_capacitan
 }
 # the SDC's own limit again, for the SDC that this stage writes
 set_max_transition 1.5 [current_design]
+# The SRAM outputs held to the same margin under their own capacitance
+# limit, read from the views' dout buses. Run 32's sign-off found
+# u_ring/g_bank[7].u_bank/u_macro/dout1[23] at 27.99 fF at ss against
+# 27.56 fF, a net that this stage's extraction also read at 27.9 to
+# 28.0 fF (report_net) and that its capacitance check had not listed.
+set sram_cap_limit ""
+foreach lib_file $::env(ADDITIONAL_LIBS) {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  foreach {all limit} [regexp -all -inline {bus\s*\(\s*dout\d*\s*\)\s*\{[^\}]*?max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+    if {$sram_cap_limit eq "" || $limit < $sram_cap_limit} {
+      set sram_cap_limit $limit
+    }
+  }
+}
+if {$sram_cap_limit eq ""} {
+  utl::error FLW 937 "no capacitance limit on an SRAM output bus in $::env(ADDITIONAL_LIBS)"
+}
+set sram_cap_target [expr {$sram_cap_limit * $margin}]
+set sram_report $::env(REPORTS_DIR)/eco_local_sram_net.rpt
+set sram_checked 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  # an output without a net reads as NULL
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  report_net -digits 6 -corner slow [get_full_name $net] > $sram_report
+  set channel [open $sram_report]
+  set text [read $channel]
+  close $channel
+  if {![regexp {Total capacitance: ([0-9.]+(?:[eE][+-]?[0-9]+)?)(?:-([0-9.]+(?:[eE][+-]?[0-9]+)?))?} $text -> low high]} {
+    utl::error FLW 938 "no total capacitance for [get_full_name $net] in $sram_report"
+  }
+  if {$high eq ""} {
+    set high $low
+  }
+  incr sram_checked
+  if {$high > $sram_cap_target} {
+    lappend sram_outputs [get_full_name $pin]
+    utl::info FLW 939 [format "%s drives %.2f fF, over %.2f fF (%s%% under its limit of %.2f fF)" \
+      [get_full_name $pin] [expr {$high * 1e3}] [expr {$sram_cap_target * 1e3}] $::env(ECO_LOCAL_MARGIN) [expr {$sram_cap_limit * 1e3}]]
+  }
+}
+utl::info FLW 929 "$sram_checked SRAM outputs checked against [format %.2f [expr {$sram_cap_target * 1e3}]] fF"
 # A driver whose loads lie far away drives a wire whose own resistance
 # makes the slew (run 24: u_filter/u_table/place5563, a buf_8 608 um from
 # the SRAM input din0[14], 1.69 ns after two sizes up; the clock gate

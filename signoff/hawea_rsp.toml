@@ -39,6 +39,15 @@ lef = "$views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "$views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
+# hand-off abstract and timing models, against those that make handoff builds
+[[rebuilt]]
+committed = "views/hawea_rsp.lef"
+built = "build/handoff/hawea_rsp.lef"
+
+[[rebuilt]]
+committed = "views/hawea_rsp_*.lib"
+built = "build/handoff/hawea_rsp_*.lib"
+
 # longest bound on a crossing or a reset pin
 [timing]
 max_delay_ns = 12.0
