@@ -280,11 +280,12 @@ balance error (the design plan, section Port registers).
 The first table below comes from the clock report (``make
 clock-report``) on the signed-off layout. Its insertion delays span all
 registers and SRAM clock pins of a clock, and its skew is the span from the
-earliest to the latest. The report estimates the wires from the placement
-and does not read the extracted parasitics, so its mean differs from
-the mean arrivals of the hand-off constraints in the second table, which
-come from the extracted parasitics and count registers only. Take the
-second table for balancing. Where the report finds a port register
+earliest to the latest. In ``make signoff`` the report reads the
+hand-off parasitics of each corner (``build/handoff``), the same
+extraction as the hand-off constraints in the second table; its mean
+still differs from theirs, since it counts the SRAM clock pins as well
+and the second table counts registers only. Take the second table for
+balancing. Where the report finds a port register
 beyond the project's 0.300 ns, your allowance for jitter and balance
 error is smaller by the excess at that register. The specification's
 bar of 0.5 ns, which sign-off checks, was met in run 27.
@@ -415,9 +416,6 @@ view, so both are estimates too.
 The IHP netlist is not placed. Its setup check (``make ihp-sta``)
 gives each net an estimated wire load of 4 fF for each pin that it
 drives and no resistance, and its constraints use ideal clocks.
-
-The clock report's insertion delays rest on wires estimated from the
-placement, as noted under Clocks.
 
 The hand-off check found these limits of the timing models. The table
 below gives, at each corner, the top's slack less the block's for the

@@ -146,7 +146,7 @@ this path.
 Open
 ----
 
-* The ECO's detailed routing of changed nets on a routed block keeps
-  violations that rerouting the named nets does not remove.
-* No whole sign-off of a layout built by one ``make signoff`` from an
-  empty build folder.
+* The ECO's detailed routing of changed nets among kept wires keeps
+  violations that rerouting the named nets, or their gcell neighbours,
+  does not remove (tries 4 and 5). Since commit 1410556 the ECO routes
+  the whole block again (runs 32 and 33, ``runs/r32_clean_signoff.rst``).

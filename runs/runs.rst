@@ -319,3 +319,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 router violations after detailed routing; the ECO's router left 431 to 1,568
      - 72,619 standard cells synthesized
      - r31_clean_signoff.rst
+   * - 32
+     - 9211916; ECO and after at 1410556
+     - whole sign-off; failed on one SRAM output's load
+     - +0.160 (ss, func), sign-off
+     - 0
+     - +0.085 (ff), sign-off
+     - 0, 5,263,961 um
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 732,121 (84,021 placed cells)
+     - r32_clean_signoff.rst. ``make signoff`` from an empty build folder; the ECO routed the whole block again (0 violations at its tenth pass, one antenna round) and the local ECO routed its 43 cells' nets clean. ``SIGNOFF FAIL hawea_rsp: 29 passed; failed: electrical``: ``u_ring/g_bank[7].u_bank/u_macro/dout1[23]`` drove 27.99 fF at ss against 27.56 fF. The own clock report passed (port registers 0.123 ns from the mean at ss, clock-pin slew 112 ps at tt)

@@ -1,0 +1,114 @@
+Runs 32 and 33: one make signoff from an empty build folder
+============================================================
+
+Run 32 is ``make signoff SIGNOFF_RECORD=1 FLOW_CPUS=0-7`` in a fresh
+clone with an empty build folder, started at 06:14:07 at commit 9211916.
+While its detailed routing ran, run 31's ECO showed that commit's ECO
+stalling (try 5 in ``runs/r31_clean_signoff.rst``), and the clone was
+moved to commit 1410556, which changes only the ECO scripts
+(``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/eco_local.tcl``). The
+stages before the ECO ran with the same input digests at both commits,
+and the ECO, the local ECO and the sign-off ran at 1410556.
+
+Run 33 is the same command at commit 1410556 from the start, in a
+second fresh clone with an empty build folder, started at 07:19:09 on
+CPUs 7-14 (eight threads, as run 32). It is the run of one commit.
+Both runs ran side by side, so each stage took longer than alone.
+
+The flow repeats exactly at eight threads: run 32's and run 33's global
+routes read 5,263,961 um, as run 31's, and their detailed routes went
+through the same counts of violations pass by pass (58,318 at the first
+pass to 0 at the eleventh), as did run 31's.
+
+Stage times
+-----------
+
+==================  =========================  =========================  =========================================
+stage               run 32 (CPUs 0-7)          run 33 (CPUs 7-14)         figures (both runs)
+==================  =========================  =========================  =========================================
+views, synthesis    06:14:07, 4 min            07:19:09, 2 min            72,619 standard cells
+floorplan           06:18:07, 1 min            07:21:30, 1 min
+global placement    06:19:23, 9 min            07:22:13, 8 min            placement gate passed
+placement           06:28:43, 10 min           07:29:57, 9 min            placement gate passed, setup +0.17 ns
+clock tree          06:39:02, 5 min            07:39:48, 4 min
+global route        06:43:42, 15 min           07:44:40, 13 min           0 overflow, 5,263,961 um
+detailed route      06:58:35, 59 min           07:57:38, 59 min           0 violations at the eleventh pass; one
+                                                                          antenna round
+finish              07:58:00, 3 min            RUN33_FINISH
+ECO                 08:01:00, 69 min           08:56:21, RUN33_ECO        see below
+local ECO           09:09:40, 23 min           RUN33_LOCAL                see below
+sign-off sequence   09:32:12, RUN32_SIGNOFF    RUN33_SIGNOFF              see below
+==================  =========================  =========================  =========================================
+
+RTL to the local ECO's layout: 3 h 18 min in run 32.
+
+The ECO
+-------
+
+The ECO's extraction of the routed block read setup +0.074 ns with the
+SDC that the flow wrote, and -0.030 ns on ``out_ready`` to
+``u_output/skid_data[109]`` once it read the project's SDC again, as
+sign-off reads it. It then:
+
+* put one clock buffer in front of the port register
+  ``u_filter/g_lane[3].u_lane/g_basis[2].acc[32]``, 0.305 ns early;
+* found 34 slew and 7 capacitance misses on the extracted nets, resized
+  18 cells and added one buffer; repaired setup on 3 endpoints with one
+  upsize; found no hold miss;
+* upsized 14 buffers that still drove a slew miss and put a buffer at 4
+  SRAM outputs that drove too much;
+* split 14 clock nets whose sinks saw more than 0.170 ns of slew at the
+  slow corner (worst 0.453 ns), with 17 new drivers; among them the
+  bank 0 read-clock leaf that spanned 781 um;
+* legalized 70 new, resized or moved cells; 123 nets changed;
+* took the wires off all 85,746 signal nets and routed the block again:
+  58,155 violations after the first pass, 0 after the tenth; one
+  antenna round (80 nets, diodes), 3,941 violations, 0 after the tenth
+  pass; 8 nets left over the antenna ratio.
+
+The ECO's extraction of its result read setup +0.150 ns and hold
++0.085 ns, with 24 slew and capacitance misses (SRAM pins held to their
+own 0.04 ns limit).
+
+The local ECO upsized 1 cell, split 32 long nets with a ``buf_8``
+halfway, and put a buffer beside 8 input pins over the antenna ratio (43
+cells). Its local routing of their nets went from 1,963 violations to 0
+in seven passes, without the whole-block fallback; one antenna round put
+diodes on 10 nets and left 0 nets over the ratio and 0 router
+violations. Its extraction of the result read setup +0.157 ns, hold
++0.085 ns and 0 slew and capacitance misses.
+
+Run 32's sign-off
+-----------------
+
+The sign-off sequence (``scripts/signoff.sh``) on run 32's local ECO
+layout, at commit 1410556, from 09:32:12:
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_ring/g_bank[7].u_bank/u_macro/dout1[23] 27.99 fF (at most 27.56)
+            fail capacitance/shift/ss_100C_1v60: 1 pins over; worst u_ring/g_bank[7].u_bank/u_macro/dout1[23] 27.99 fF (at most 27.56)
+    SIGNOFF FAIL hawea_rsp (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, record
+
+Every other check of the block passed: slack, clocks, antenna, routing,
+LVS, DRC, IR drop, power, the RTL and gate-level checks, faults and
+goals (the die-area goal among them). Its figures: setup +0.160 ns at ss
+(``func``), +0.278 ns (``shift``); hold +0.085 ns at ff; clock-pin slew
+111.6 ps at tt; port registers 0.280 ns from the mean at ss (sign-off's
+port check, at most 0.5 ns); IR drop 0.233% (4.19 mV); power 132.6 mW
+over the workload (estimate: SRAM typical views); 84,021 placed cells,
+732,121 um2 of standard cells; 3,960,364 um of wire. The own scripts
+passed, the own clock report among them (port registers 0.123 ns from
+the mean at ss, limit 0.300 ns; clock-pin slew 112 ps at tt).
+
+The missed pin drives 27.99 fF, 1.6% over the SRAM's own limit. The
+local ECO's extraction read the same net at 27.9 to 28.0 fF
+(``report_net``), yet OpenSTA's capacitance check in that stage did not
+list the pin, so no buffer went in. Commit 61738b1 makes the local ECO
+read the SRAM output buses' limit from the views and put a buffer at
+every SRAM output that drives more than 10% under it; on run 32's
+layout that names 7 outputs, from 25.5 to 28.0 fF. Why OpenSTA's check
+passed the pin is not known.
+
+SIGNOFF_SECTION
