@@ -32,12 +32,13 @@ global placement    06:19:23, 9 min            07:22:13, 8 min            placem
 placement           06:28:43, 10 min           07:29:57, 9 min            placement gate passed, setup +0.17 ns
 clock tree          06:39:02, 5 min            07:39:48, 4 min
 global route        06:43:42, 15 min           07:44:40, 13 min           0 overflow, 5,263,961 um
-detailed route      06:58:35, 59 min           07:57:38, 59 min           0 violations at the eleventh pass; one
+detailed route      06:58:35, 59 min           07:57:38, 56 min           0 violations at the eleventh pass; one
                                                                           antenna round
-finish              07:58:00, 3 min            RUN33_FINISH
-ECO                 08:01:00, 69 min           08:56:21, RUN33_ECO        see below
-local ECO           09:09:40, 23 min           RUN33_LOCAL                see below
-sign-off sequence   09:32:12, RUN32_SIGNOFF    RUN33_SIGNOFF              see below
+finish              07:58:00, 3 min            08:53:21, 3 min
+ECO                 08:01:00, 69 min           08:56:21, 71 min           see below
+local ECO           09:09:40, 23 min           10:11:00, 27 min (at       see below
+                                               61738b1)
+sign-off sequence   09:32:12, 62 min           10:38:03, RUN33_SIGNOFF    see below
 ==================  =========================  =========================  =========================================
 
 RTL to the local ECO's layout: 3 h 18 min in run 32.
@@ -101,6 +102,32 @@ over the workload (estimate: SRAM typical views); 84,021 placed cells,
 732,121 um2 of standard cells; 3,960,364 um of wire. The own scripts
 passed, the own clock report among them (port registers 0.123 ns from
 the mean at ss, limit 0.300 ns; clock-pin slew 112 ps at tt).
+
+Of the sequence's 21 steps, 18 passed and 3 failed: the block's
+``signoff`` run above, the hand-off check and the self-test of the
+compressor-tree proof.
+
+* The hand-off check timed the abstract and the ss, tt and ff models
+  under a small top against the block. At ss two ports were off by more
+  than its 0.100 ns tolerance: ``cfg_wdata[21]`` by 0.152 ns and
+  ``cfg_wdata[17]`` by 0.135 ns, setup slack lower and hold slack higher
+  at the top by the same amount. The register port's inputs on the
+  west edge drive 110 to 177 fF of wire to their input buffers about
+  740 um away (``cfg_wdata[21]``: 177 fF, 1.06 ns to ``input403`` at
+  x 738 um); the model lumps that wire into the pin's capacitance,
+  which the top's driver then sees whole. Removing the 5% net derate
+  moved the block's slack by 0.055 ns (setup) and 0.035 ns (hold) only,
+  so the derate, which the models do not carry, is not the main part.
+  Commit c75fbe1 puts a buffer at the pin of each data input whose net
+  carries over 100 fF of wire (16 inputs on this layout).
+* The self-test of the compressor-tree proof planted its inverted carry
+  bit, and the proof did not pass: SymbiYosys found the counterexample
+  on partition ``carry_row.5`` but ended that partition with ``ERROR``
+  ("engine_0 did not return a status", rc 16) instead of ``FAIL``, and
+  stopped the other partitions. The self-test requires a ``FAIL``
+  verdict on a row partition, so it failed. The same self-test passed
+  in CI at commit 61738b1 an hour earlier, on a quieter machine. It is
+  a listed miss; the self-test was not changed.
 
 The missed pin drives 27.99 fF, 1.6% over the SRAM's own limit. The
 local ECO's extraction read the same net at 27.9 to 28.0 fF
