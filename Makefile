@@ -157,7 +157,7 @@ ci:
 # nets only (flow/eco_local.tcl). The slew limit is judged 10% under the
 # SDC's 1.5 ns.
 LOCAL_VARIANT := $(FLOW_VARIANT)_eco_local
-LOCAL_SETTINGS := ECO_LOCAL_MARGIN=10 ECO_LOCAL_SPLIT_UM=400 ECO_LOCAL_ANTENNA_ROUNDS=1 ECO_LOCAL_PORT_WIRE_FF=100
+LOCAL_SETTINGS := ECO_LOCAL_MARGIN=10 ECO_LOCAL_SPLIT_UM=400 ECO_LOCAL_ANTENNA_ROUNDS=1
 
 .PHONY: eco_local signoff
 eco_local: eco

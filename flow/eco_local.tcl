@@ -251,56 +251,6 @@ foreach pin_name [lsort -unique $sram_outputs] {
   incr index
 }
 
-# 1b. data inputs that drive a long wire get a buffer at the pin, so that
-# the port sees one gate and a short wire. In run 32 the register port's
-# inputs on the west edge drove 110 to 177 fF of wire to input buffers
-# about 740 um away, and the hand-off check found the timing model 0.13
-# to 0.15 ns off the block at cfg_wdata[17] and cfg_wdata[21] at ss: the
-# model lumps that wire into the pin's capacitance, which the chip's
-# driver then sees whole. Clock ports are left to the clock tree.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_limit [expr {$::env(ECO_LOCAL_PORT_WIRE_FF) * 1e-3}]
-set port_report $::env(REPORTS_DIR)/eco_local_port_net.rpt
-set port_buffers 0
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {[lsearch -exact $clock_ports $name] >= 0} {
-    continue
-  }
-  set net [get_nets -quiet $name]
-  if {$net eq "" || $net eq "NULL"} {
-    continue
-  }
-  report_net -digits 6 -corner slow [get_full_name $net] > $port_report
-  set channel [open $port_report]
-  set text [read $channel]
-  close $channel
-  if {![regexp {Wire capacitance: ([0-9.]+(?:[eE][+-]?[0-9]+)?)(?:-([0-9.]+(?:[eE][+-]?[0-9]+)?))?} $text -> low high]} {
-    utl::error FLW 928 "no wire capacitance for the port net [get_full_name $net] in $port_report"
-  }
-  if {$high eq ""} {
-    set high $low
-  }
-  if {$high <= $port_limit} {
-    continue
-  }
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name eco_local_port_buffer_$port_buffers -net_name eco_local_port_net_$port_buffers
-  utl::info FLW 927 [format "%s drives %.1f fF of wire: buffer eco_local_port_buffer_%d at the pin for %d loads" \
-    $name [expr {$high * 1e3}] $port_buffers [llength $loads]]
-  incr port_buffers
-}
-utl::info FLW 926 "$port_buffers input ports get a buffer at the pin (wire over $::env(ECO_LOCAL_PORT_WIRE_FF) fF)"
-
 # 2. antenna: the input pins that a check_antennas report marks. A
 # "Pin:" line names the pin, and a "(VIOLATED)" line below it, before the
 # next pin, marks it. Pins on clock nets are left, since a buffer there
