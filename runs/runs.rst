@@ -329,3 +329,13 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 732,121 (84,021 placed cells)
      - r32_clean_signoff.rst. ``make signoff`` from an empty build folder; the ECO routed the whole block again (0 violations at its tenth pass, one antenna round) and the local ECO routed its 43 cells' nets clean. ``SIGNOFF FAIL hawea_rsp: 29 passed; failed: electrical``: ``u_ring/g_bank[7].u_bank/u_macro/dout1[23]`` drove 27.99 fF at ss against 27.56 fF. The own clock report passed (port registers 0.123 ns from the mean at ss, clock-pin slew 112 ps at tt)
+   * - 34
+     - run 32's build to the ECO; local ECO at c75fbe1
+     - local ECO; stopped before sign-off
+     -
+     -
+     -
+     - 0, 5,263,961 um
+     - 0 router violations; 3 nets over the antenna ratio after the local ECO
+     -
+     - r32_clean_signoff.rst. The local ECO of c75fbe1 put a buffer at the pin of the 16 data inputs with over 100 fF of wire (the register port's west-edge inputs), beside the SRAM-output buffers of 61738b1; its one antenna round left 3 nets over the ratio, one of them the new wire from a port buffer to ``input392`` (a ``clkdlybuf4s15_1``). Stopped, and c75fbe1 taken out again (6228641)
