@@ -13,7 +13,8 @@ registers.
 
 The figures that come from the layout are in generated tables, and
 each table names the run that built its inputs. This edition describes
-run 27, the signed-off layout ``base_eco_local``.
+run 33, the signed-off layout ``base_eco_local`` of a ``make signoff``
+from an empty build folder.
 
 Hand-off views
 --------------
@@ -33,7 +34,7 @@ repository and are not committed.
      - Committed
    * - ``hawea_rsp.gds``
      - Layout of the block for the chip's stream. The SRAM and standard
-       cell layouts are drawn inside it (the hand-off ``README`` of run 27
+       cell layouts are drawn inside it (the hand-off ``README`` of run 33
        says so for the three SRAM masters and all standard cell masters),
        so you need not merge the kit's GDS for them.
      - no
@@ -202,7 +203,7 @@ budget. The specification allows 3% of 1.8 V (54 mV) on each rail, and
 your grid from the pads to the strap ends must fit in the rest. A shape
 in the last column of the first table that reaches neither edge needs no
 feed, because it is joined to the grid inside the block (sign-off's grid
-check found no cut-off shape in run 27).
+check found no cut-off shape in run 33).
 
 .. include:: integration_power.rst
 
@@ -288,7 +289,9 @@ and the second table counts registers only. Take the second table for
 balancing. Where the report finds a port register
 beyond the project's 0.300 ns, your allowance for jitter and balance
 error is smaller by the excess at that register. The specification's
-bar of 0.5 ns, which sign-off checks, was met in run 27.
+bar of 0.5 ns, which sign-off checks, was met in run 33 (0.280 ns at
+ss), and the clock report found every port register within the
+project's 0.300 ns (0.123 ns at ss).
 
 .. include:: integration_clocks.rst
 

@@ -38,7 +38,8 @@ finish              07:58:00, 3 min            08:53:21, 3 min
 ECO                 08:01:00, 69 min           08:56:21, 71 min           see below
 local ECO           09:09:40, 23 min           10:11:00, 27 min (at       see below
                                                61738b1)
-sign-off sequence   09:32:12, 62 min           10:38:03, RUN33_SIGNOFF    see below
+sign-off sequence   09:32:12, 62 min           11:16:59, 60 min (at       see below
+                                               6228641)
 ==================  =========================  =========================  =========================================
 
 RTL to the local ECO's layout: 3 h 18 min in run 32.
@@ -138,4 +139,106 @@ every SRAM output that drives more than 10% under it; on run 32's
 layout that names 7 outputs, from 25.5 to 28.0 fF. Why OpenSTA's check
 passed the pin is not known.
 
-SIGNOFF_SECTION
+Run 33's sign-off
+-----------------
+
+Run 33's first sign-off sequence (commit 61738b1, with ``--record`` and
+``--release`` together) stopped the block's run at once: ``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a
+run of your own``. Meanwhile run 32's sign-off showed the hand-off
+check's miss, and commit c75fbe1 put a buffer at the pin of the long
+register-port inputs; that local ECO, on run 32's build (run 34), left 3
+nets over the antenna ratio after its one round, and 6228641 took the
+buffers out again, so that the flow is again that of 61738b1. Run 33's
+sequence then ran at 6228641 (``make signoff SIGNOFF_RECORD=1``, from
+11:10:02; every stage up to date, the sequence from 11:16:59):
+
+::
+
+    SIGNOFF FAIL hawea_rsp (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, record
+            fail views/hawea_rsp_ss.lib: 20 entries differ from build/handoff/hawea_rsp_ss.lib: hawea_rsp/bus/cfg_rdata[27]/capacitance (0.1777 against 0.1606), ...
+    19 passed, 2 failed (hawea_rsp, handoff-check)
+
+The committed models were run 32's, whose local ECO had routed some
+register-port output nets otherwise. Commit ed60752 committed run 33's
+abstract and models (the abstract was unchanged), and the block's run
+was repeated on the same layout (``taskset -c 0-7 signoff run
+signoff/hawea_rsp.toml -j 8 -D variant=base_eco_local --out
+build/signoff/hawea_rsp --record``, 11:47:05 to 12:17:47):
+
+::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  antenna, routing, lvs, drc, ir, power, goals, faults, ...
+    SIGNOFF PASS hawea_rsp: 31 passed; not applicable: frozen, levels, record
+
+Figures, from sign-off's report: setup +0.160 ns at ss (``func``),
++0.278 ns (``shift``); hold +0.085 ns at ff, +0.177 ns at tt, +0.354 ns
+at ss; clock-pin slew 111.6 ps at tt; port registers 0.280 ns from the
+mean at ss (at most 0.5 ns); IR drop 0.233% (4.19 mV); power 132.6 mW
+over the workload (estimate: SRAM typical views); 84,026 placed cells,
+732,168 um2 of standard cells; 3,960,458 um of wire; die area
+4,676,942 um2, the goal met. ``runs/signoff.csv`` holds them.
+
+The worst path of each timing report (``scripts/excerpt/worst_paths.py``):
+
+::
+
+    func  ss_100C_1v60  setup  +0.1602 ns  u_filter/basis[17]$_SDFF_PN0_ -> u_filter/g_lane[1].u_lane/g_basis[1].u_mul/sum_row[13]$_DFF_P_
+    func  ss_100C_1v60  hold   +0.3543 ns  u_ingest/commit_gate[8]$_DFF_P_ -> u_ring/g_slot[62].info[8]$_DFF_P_
+    func  tt_025C_1v80  setup  +2.7291 ns  u_ring/g_bank[1].u_bank/u_macro -> u_ring/g_bank[1].held[17]$_DFF_P_
+    func  tt_025C_1v80  hold   +0.1774 ns  u_ingest/commit_gate[6]$_DFF_P_ -> u_ring/g_slot[32].info[6]$_DFF_P_
+    func  ff_n40C_1v95  setup  +3.7260 ns  u_ring/g_bank[1].u_bank/u_macro -> u_ring/g_bank[1].held[10]$_DFF_P_
+    func  ff_n40C_1v95  hold   +0.0852 ns  u_ingest/commit_gate[6]$_DFF_P_ -> u_ring/g_slot[32].info[6]$_DFF_P_
+    shift ss_100C_1v60  setup  +0.2781 ns  rst_core_n (input port clocked by clk_core) -> u_regs/noise_v[16]$_DFF_PN0_
+    shift ss_100C_1v60  hold   +0.3543 ns  u_ingest/commit_gate[8]$_DFF_P_ -> u_ring/g_slot[62].info[8]$_DFF_P_
+    shift tt_025C_1v80  setup  +5.5087 ns  rst_core_n (input port clocked by clk_core) -> u_regs/noise_v[16]$_DFF_PN0_
+    shift tt_025C_1v80  hold   +0.1774 ns  u_ingest/commit_gate[6]$_DFF_P_ -> u_ring/g_slot[32].info[6]$_DFF_P_
+    shift ff_n40C_1v95  setup  +7.7765 ns  rst_core_n (input port clocked by clk_core) -> u_regs/noise_v[16]$_DFF_PN0_
+    shift ff_n40C_1v95  hold   +0.0852 ns  u_ingest/commit_gate[6]$_DFF_P_ -> u_ring/g_slot[32].info[6]$_DFF_P_
+
+The other steps of run 33's sequence at 6228641:
+
+::
+
+    signoff: ihp-synth, handoff, floorplan, floorplan-selftest passed
+    signoff: clocks passed, clocks-selftest passed
+    signoff: scan-shift passed, scan-shift-selftest passed
+    signoff: xprop passed, xprop-selftest passed
+    signoff: hawea_rsp_ihp passed (SIGNOFF OPEN hawea_rsp_ihp: 12 passed; open on its pending rows)
+    signoff: ihp-early, ihp-sta, ihp-sta-fails passed
+    signoff: port-traces passed (23,769 cycles, 22 ports, 0 differences), port-traces-selftest passed
+    signoff: csa-equiv passed, csa-equiv-selftest passed
+    signoff: handoff-check FAILED
+      handoff check: FAIL func ss cfg_wdata[17] setup slack 18.8005 at the top against 18.9352 in the block (-0.1347 ns)
+      handoff check: FAIL func ss cfg_wdata[21] setup slack 18.6937 at the top against 18.8453 in the block (-0.1516 ns)
+      (and the same ports' hold, +0.1344 and +0.1517 ns)
+    signoff: handoff-check-selftest passed
+    19 passed, 2 failed
+
+The own clock report on the final layout, with the hand-off parasitics:
+
+::
+
+    corner   clock      sinks    min   mean    max    skew spread   slew
+    slow     clk_core    7274  4.815  5.504  6.744   1.930  0.123  0.172
+    fast     clk_core    7274  1.731  2.020  2.496   0.765  0.078  0.082
+    typical  clk_core    7274  2.679  3.085  3.816   1.137  0.103  0.112
+    clock_report: passed
+
+
+Open
+----
+
+* The hand-off check's miss at ``cfg_wdata[21]`` and ``[17]``: the
+  inputs' long wires to their buffers. A buffer at the pin needs its own
+  antenna care (run 34), or the placement must keep the input buffers
+  at their pins.
+* The ECO routes the whole block again.
+* The clock-tree stage alone leaves clock nets over the slew limit,
+  which the ECO splits.
+* Run 33 ran at two commits with the same stage inputs, not as one
+  command at one commit.

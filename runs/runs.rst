@@ -329,6 +329,16 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 732,121 (84,021 placed cells)
      - r32_clean_signoff.rst. ``make signoff`` from an empty build folder; the ECO routed the whole block again (0 violations at its tenth pass, one antenna round) and the local ECO routed its 43 cells' nets clean. ``SIGNOFF FAIL hawea_rsp: 29 passed; failed: electrical``: ``u_ring/g_bank[7].u_bank/u_macro/dout1[23]`` drove 27.99 fF at ss against 27.56 fF. The own clock report passed (port registers 0.123 ns from the mean at ss, clock-pin slew 112 ps at tt)
+   * - 33
+     - 1410556 to the ECO; local ECO and sign-off at 6228641 (flow of 61738b1); block sign-off again at ed60752
+     - whole sign-off: ``SIGNOFF PASS hawea_rsp``
+     - +0.160 (ss, func), sign-off
+     - 0
+     - +0.085 (ff), sign-off
+     - 0, 5,263,961 um
+     - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
+     - 732,168 (84,026 placed cells)
+     - r32_clean_signoff.rst. ``make signoff`` from an empty build folder, beside run 32; stages and figures as run 32's to the ECO. The local ECO of 61738b1 buffered 9 SRAM outputs over 24.8 fF. The block's sign-off failed only ``rebuilt`` (run 32's models committed) and, with run 33's models committed (ed60752), passed all 31 checks (``--record``). Own scripts: 19 of 21 steps passed; the hand-off check failed at ``cfg_wdata[21]`` and ``[17]`` (0.152 and 0.135 ns at ss, tolerance 0.100).
    * - 34
      - run 32's build to the ECO; local ECO at c75fbe1
      - local ECO; stopped before sign-off

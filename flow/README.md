@@ -54,7 +54,7 @@ The global-route stage's hook `grt_setup.tcl` (after `legalize_setup.tcl`) takes
 
 `make eco` runs `eco.sh`, which runs `eco.tcl` on the routed database and writes the result, its final report and GDS into the variant `<variant>_eco`, with the source variant's synthesized netlist and scan reports beside them. `eco_extract.tcl` first extracts the layout in a session of its own, with the kit's maximum RC rules for the slow corner and its minimum rules for the fast one. `eco.tcl` estimates every net from the placement and then reads those parasitics over the estimates, so that the nets which the repairs change or add are estimated and the rest keep their extracted values (with no estimate, the repair saw no wire on its new nets and put `clkbuf_1` cells on wires of up to 940 um). It then reads the project's SDC again, as the flow does after the clock tree, and the parasitics after it: the port budgets count from the mean clock arrival, and the SDC that the flow writes holds the reference pins that the clock-tree stage chose. On run 31's routed block the mean had moved, and the ECO read the path from `out_ready` to `u_output/skid_data[109]` at +0.074 ns where sign-off read -0.042 ns; with the SDC read again the ECO reads -0.030 ns. It puts up to three `clkbuf_2` in front of each `clk_core` port register whose clock arrives more than 0.25 ns before the mean; repairs slew and capacitance, then setup and hold with margins (0.05 ns of setup and hold, none on slew and capacitance); upsizes each buffer that still drives a slew miss and buffers an SRAM output that still drives too much; and splits every clock net whose sinks see more than 0.170 ns of slew at the slow corner on the extracted wires, with the procedures of `clock_nets.tcl` (on run 31's routed block a bank's read-clock leaf ran 700 um from its `clkbuf_16` to nine registers, 320 ps at the typical corner at sign-off, where the clock-tree stage's placement estimate had read it under its target; the ECO found 14 such nets and added 17 drivers). It legalizes only the new and changed cells, with every other cell locked, routes the changed nets globally, and then takes the wires off every signal net and routes the whole block again in detail along the global routes (`eco_route.tcl`), with one round of the router's diodes. The setup repair removes no buffers, since a removal on routed nets stopped the incremental router (GRT-0703, run 31). A detailed routing that stops on a pin without an access point (DRT-1231, run 31) takes the wires off the nets of that pin's cell and runs again. The ECO therefore re-routes every net, not only the changed ones: among kept wires the detailed router stalled on run 31's changes, at 431 violations with the 81 changed nets rerouted (414 of them against kept nets, many at its worker boundaries every 48.3 um, and the same count after the named nets were rerouted), and at 11,250 from its tenth pass on with the 25,864 nets whose global routes share a gcell with a changed net rerouted as well, while the routing stage, which starts from no wire, routes the same block to 0. Up to run 22 the stage did the same and took 2 h 48 min with three antenna rounds.
 
-`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin; each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire; if that routing leaves violations, the whole block is routed again as in the ECO. One further round buffers the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). On run 22's layout (run 27) it split 4 nets and buffered 6 pins in about 15 minutes, and the whole `signoff` run of the result passed. The two stages stay apart: the ECO judges the whole block on its extraction and repairs timing, and the local ECO mends on a fresh extraction the slew and antenna misses that the ECO's own routes leave. The local ECO routes only the nets that it changes when that routing comes out clean; the ECO routes the whole block again. `make signoff` signs off the variant `<variant>_eco_local`, after `make handoff` has built its hand-off views.
+`make eco_local` runs `eco_local.sh` on the ECO's final database and writes the result into the variant `<variant>_eco_local`. It extracts the source in a session of its own, as `make eco` does, and `eco_local.tcl` then changes only what it must and keeps every other wire: each cell that drives a slew or capacitance miss against limits 10% under the SDC's is upsized two sizes; an SRAM output over its load gets a `buf_4` at the pin, and so does one that drives more than 10% under the SRAM's own capacitance limit, read from the views' output buses (run 32's sign-off failed on `u_ring/g_bank[7].u_bank/u_macro/dout1[23]` at 27.99 fF against 27.56 fF, a pin that OpenSTA's capacitance check in the stage had not listed; run 33 buffered 9 such outputs); each input pin over the antenna ratio (not on a clock net) gets a `buf_4` beside it (4 um out of the macro edge for an SRAM pin), so that the long wire ends on the buffer's gate. The new and resized cells are legalized with every other cell locked, the global router routes their nets, and the detailed router routes only the nets without a wire; if that routing leaves violations, the whole block is routed again as in the ECO. One further round buffers the pins that the new routes break. An SRAM input has a gate area of 0.06 um2, so a long met4 wire to it breaks the side-area ratio whatever diodes the net carries, and the ECO's antenna rounds stop on such nets (run 19: 5 nets). On run 19's layout the antenna buffers alone left 0 antenna nets, 0 router violations, 0 DRC markers and a clean LVS at sign-off (run 23). On run 22's layout (run 27) it split 4 nets and buffered 6 pins in about 15 minutes, and the whole `signoff` run of the result passed. The two stages stay apart: the ECO judges the whole block on its extraction and repairs timing, and the local ECO mends on a fresh extraction the slew and antenna misses that the ECO's own routes leave. The local ECO routes only the nets that it changes when that routing comes out clean; the ECO routes the whole block again. `make signoff` signs off the variant `<variant>_eco_local`, after `make handoff` has built its hand-off views.
 
 `scan_replace` builds new flop instances, and timing exceptions that named the old ones are written out with empty object lists. The floorplan stage therefore writes `2_1_floorplan.sdc` again from the project's SDC once the flops are replaced.
 
