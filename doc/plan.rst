@@ -148,7 +148,7 @@ the planned size in the sign-off limits. Its placement figure counts
 every placed cell except fill, decap and taps, so it adds the clock
 tree, the repair and hold buffers, the ECO's buffers and the antenna
 diodes to the synthesized count. In run 27 that figure was 85,124
-cells.
+cells, and in run 33, the layout of record, 84,026.
 
 Every unit serves a function that the interface specification
 defines:
