@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of Hawea-RSP is the dual-polarization moment processor laid
 out flat on sky130hd at 75 MHz with ten SRAM macros, with its hand-off
 views for chip integration and the same RTL synthesized for IHP SG13G2
-as the reference netlist. Release 1.0 is made when the release run
-below passes. These notes give the content,
+as the reference netlist. Release 1.0 is made: the release run of the
+machine's sign-off on the layout of record passed. These notes give the content,
 the sign-off run of record, what is open and the known limits.
 
 Content
@@ -66,7 +66,10 @@ ed60752, after the committed timing models were renewed from this
 layout, and gave ``SIGNOFF PASS hawea_rsp: 31 passed; not applicable:
 frozen, levels, record``. The release run,
 ``signoff run signoff/hawea_rsp.toml --release`` on the same layout at
-commit 5cd4bf1, is running as these notes are written.
+commit 5cd4bf1 (12:21 to 12:49), gave ``SIGNOFF PASS hawea_rsp: 32
+passed; not applicable: frozen, levels``, the ``record`` check among
+them (17 of 17 figures within the record). It leaves nothing open for
+the block, so the pending list holds no row for it.
 
 The own scripts of run 33's sequence: 19 of its 21 steps passed (the
 block's first ``signoff`` run failed only ``rebuilt`` and passed when

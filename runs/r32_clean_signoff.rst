@@ -230,6 +230,20 @@ The own clock report on the final layout, with the hand-off parasitics:
     clock_report: passed
 
 
+The release run
+---------------
+
+With the figures committed (5cd4bf1), the release run on the same
+layout (``taskset -c 0-7 signoff run signoff/hawea_rsp.toml -j 8 -D
+variant=base_eco_local --out build/signoff/release --release``, 12:18:45
+to 12:49:15):
+
+::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS hawea_rsp: 32 passed; not applicable: frozen, levels
+
 Open
 ----
 

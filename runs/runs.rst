@@ -338,7 +338,7 @@ before the clock tree. Area is the standard-cell area without macros.
      - 0, 5,263,961 um
      - 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets
      - 732,168 (84,026 placed cells)
-     - r32_clean_signoff.rst. ``make signoff`` from an empty build folder, beside run 32; stages and figures as run 32's to the ECO. The local ECO of 61738b1 buffered 9 SRAM outputs over 24.8 fF. The block's sign-off failed only ``rebuilt`` (run 32's models committed) and, with run 33's models committed (ed60752), passed all 31 checks (``--record``). Own scripts: 19 of 21 steps passed; the hand-off check failed at ``cfg_wdata[21]`` and ``[17]`` (0.152 and 0.135 ns at ss, tolerance 0.100).
+     - r32_clean_signoff.rst. ``make signoff`` from an empty build folder, beside run 32; stages and figures as run 32's to the ECO. The local ECO of 61738b1 buffered 9 SRAM outputs over 24.8 fF. The block's sign-off failed only ``rebuilt`` (run 32's models committed) and, with run 33's models committed (ed60752), passed all 31 checks (``--record``). Own scripts: 19 of 21 steps passed; the hand-off check failed at ``cfg_wdata[21]`` and ``[17]`` (0.152 and 0.135 ns at ss, tolerance 0.100). The release run (``--release`` at 5cd4bf1) passed: ``SIGNOFF PASS hawea_rsp: 32 passed``.
    * - 34
      - run 32's build to the ECO; local ECO at c75fbe1
      - local ECO; stopped before sign-off

@@ -36,7 +36,7 @@ The SRAM timing rests on the macros' typical-corner Liberty, the only view that 
 
 ## Status
 
-What is closed: the block signs off on a layout that `make signoff` built from an empty build folder. Run 33's block sign-off (`signoff run signoff/hawea_rsp.toml --record` at ed60752) gave `SIGNOFF PASS hawea_rsp: 31 passed; not applicable: frozen, levels, record`, in `func` and `shift` at every corner, with the die-area goal met and the committed hand-off views equal to the rebuilt ones. The release run (`signoff run signoff/hawea_rsp.toml --release` on the same layout, at commit 5cd4bf1) is running; release 1.0 is made when it passes. The IHP level is open only on its pending rows, since it is never placed. CI (`.ci/run` from a clean clone with an empty HOME) passed 16 of 16 at commits 61738b1 and 34fcf05.
+What is closed: the block signs off on a layout that `make signoff` built from an empty build folder. Run 33's block sign-off (`signoff run signoff/hawea_rsp.toml --record` at ed60752) gave `SIGNOFF PASS hawea_rsp: 31 passed; not applicable: frozen, levels, record`, in `func` and `shift` at every corner, with the die-area goal met and the committed hand-off views equal to the rebuilt ones. The release run, `signoff run signoff/hawea_rsp.toml --release` on the same layout at commit 5cd4bf1, gave `SIGNOFF PASS hawea_rsp: 32 passed; not applicable: frozen, levels`, so release 1.0 is made (`doc/release.rst`), with the open items below. The IHP level is open only on its pending rows, since it is never placed. CI (`.ci/run` from a clean clone with an empty HOME) passed 16 of 16 at commits 61738b1 and 34fcf05; the commits after 34fcf05 change documents, run records, `runs/signoff.csv` and the picture only.
 
 What is open:
 
