@@ -218,11 +218,14 @@ Clocks
      - Frequency
      - Use
    * - ``clk_core``
-     - up to 75 MHz (13.333 ns)
+     - up to 75 MHz (13.333 ns) and at least twice the ``clk_cfg``
+       frequency
      - processing, the data mover ports and all ten SRAMs
    * - ``clk_cfg``
      - up to 25 MHz (40 ns)
      - register port, asynchronous to ``clk_core``
+
+``clk_cfg`` may stop while ``cfg_req`` and ``cfg_ack`` are low.
 
 Both clock trees are inside the block, each rooted at its clock pin. The
 hand-off constraints count the port budgets from the mean clock arrival
@@ -299,11 +302,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and must stay low for at least
-160 ns (four ``clk_cfg`` periods, twelve ``clk_core`` periods) with both
-clocks running. The block synchronizes the release in each domain. The
-core leaves reset two ``clk_core`` rising edges after ``rst_core_n``
-rises, and the register port takes a request from the third ``clk_cfg``
-rising edge after both resets are high.
+160 ns, four ``clk_cfg`` periods and twelve ``clk_core`` periods,
+whichever is longest, with both clocks running. The block synchronizes
+the release in each domain. The core leaves reset two ``clk_core``
+rising edges after ``rst_core_n`` rises, and the register port takes a
+request from the third ``clk_cfg`` rising edge after both resets are
+high.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +325,9 @@ rising edge after both resets are high.
    * - ``rst_cfg_n``
      - Clears the ``clk_cfg`` side of the register port. The core and
        the streams are not affected. A pending request is performed
-       completely or not at all and is not acknowledged, so you must
-       raise ``cfg_req`` again after the release.
+       completely or not at all and is not acknowledged. A request held
+       high through the reset, with its fields unchanged, is taken again
+       after the release.
 
 After each core reset the block discards samples until the next
 ``in_gate`` and numbers that gate 0. Every ``rst_core_n`` must therefore
@@ -400,7 +405,9 @@ The register port is a four-phase handshake on ``clk_cfg``. You
    * - first request after the resets
      - taken at the third ``clk_cfg`` rising edge after both resets are
        high, and a request raised earlier waits and still gets
-       ``cfg_ack`` within the 10-cycle bound
+       ``cfg_ack`` within the 10-cycle bound, counted for a request
+       pending at a reset from the first ``clk_cfg`` rising edge at
+       which both resets are high
 
 Each request is performed once. The request crosses into
 ``clk_core`` through two-flop synchronizers, and the address, write data

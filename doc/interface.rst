@@ -141,8 +141,9 @@ Records
 -------
 
 Records leave in the order in which their gates were accepted, one for
-each complete gate. ``out_data`` holds the record while ``out_valid`` is
-high and ``out_ready`` is low.
+each complete gate. Once ``out_valid`` is high, it stays high and
+``out_data`` holds the record until the record is taken or a core reset
+is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +199,11 @@ The register port is a four-phase handshake on ``clk_cfg``. You raise
 four until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack``
 is high and is 0 after a write. You then lower ``cfg_req``, and the block
 lowers ``cfg_ack``. A new request may start in the cycle after
-``cfg_ack`` is seen low. ``cfg_ack`` rises at most 10 ``clk_cfg`` cycles
-after the rising edge at which ``cfg_req`` was first high, and falls at
-most 4 cycles after ``cfg_req`` falls. Every request is performed
-exactly once.
+``cfg_ack`` is seen low. While ``clk_core`` runs at least twice as fast
+as ``clk_cfg``, ``cfg_ack`` rises at most 10 ``clk_cfg`` cycles after the
+rising edge at which ``cfg_req`` was first high. It falls at most 4
+cycles after ``cfg_req`` falls. Every request is performed exactly
+once.
 
 .. list-table:: Address map (word addresses)
    :header-rows: 1
@@ -215,7 +217,11 @@ exactly once.
    * - 0x800 to 0xBFF
      - clutter map, one entry in bits 7:0 of each word
    * - others
-     - read as 0, writes are ignored
+     - unmapped
+
+An address without a register or memory word, inside the register
+range or outside every range, reads as 0, ignores writes and does not
+set ``ACCESS_ERR``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -237,7 +243,7 @@ exactly once.
      - ``STATUS``
      - 0 ``DRAINED``, 1 ``ACCESS_ERR``, 2 ``FORMAT_ERR``
      - read, write 1 to clear bits 1 and 2
-     - 0x0
+     - 0x1
      - ``DRAINED`` is high while ``DRAIN`` is set and the block holds
        no gate or record. The error bits are sticky.
    * - 0x002
@@ -288,13 +294,13 @@ exactly once.
      - 15:0
      - read-write
      - 0
-     - range of gate 0, in any unit that ``Z_CAL`` allows for
+     - unsigned range of gate 0, in any unit that ``Z_CAL`` allows for
    * - 0x00A
      - ``RANGE_STEP``
      - 15:0
      - read-write
      - 0
-     - range increment from one gate to the next
+     - unsigned range increment from one gate to the next
    * - 0x00B
      - ``DROPPED``
      - 15:0
@@ -317,12 +323,15 @@ Access rules
 gate, so they change only while ``STATUS.DRAINED`` is high. A write to
 any of them at another time is ignored, and a read of the table or the
 map returns 0. Either sets ``ACCESS_ERR``. Reads of ``DWELL`` are always
-allowed. The other registers may be written at any time, and a gate
-uses the values that they hold when its moments are computed. Where an
-event and a write meet in one ``clk_core`` cycle, the event wins: a
-``FORMAT_ERR`` or ``ACCESS_ERR`` that occurs in the cycle of a clearing
-write stays set, and a gate dropped in the cycle of a write to
-``DROPPED`` leaves the count at 1.
+allowed. The other registers may be written at any time.
+``FULL_PASSES`` is read once as the engine starts a gate, and
+``CSR_SHIFT`` and ``WIDTH_SHIFT`` in each compare of the order rule, so a
+gate in flight during a write can use the old value in some compares and
+the new one in later ones. The other registers are read when the gate's
+moments are computed. Where an event and a write meet in one
+``clk_core`` cycle, the event wins: a ``FORMAT_ERR`` or ``ACCESS_ERR``
+that occurs in the cycle of a clearing write stays set, and a gate
+dropped in the cycle of a write to ``DROPPED`` leaves the count at 1.
 
 Drain
 ~~~~~
@@ -489,8 +498,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and must stay low for at least
-160 ns (four ``clk_cfg`` periods, twelve ``clk_core`` periods), with
-both clocks running.
+160 ns, four ``clk_cfg`` periods and twelve ``clk_core`` periods,
+whichever is longest, with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +518,8 @@ both clocks running.
        is low until after the release. The core, its registers and the
        streams are not affected. A request that is pending at the
        assertion is performed completely or not at all, and is not
-       acknowledged. You must raise ``cfg_req`` again after the release
-       to make sure it is performed.
+       acknowledged. A request held high through the reset, with its
+       fields unchanged, is taken again after the release.
    * - both
      - the union of the two
 
@@ -518,8 +527,9 @@ After both resets are high, the register port takes a request once its
 reset synchronizer has released, at the third ``clk_cfg`` rising edge.
 A request raised earlier, even in the first cycle after the release,
 waits and is performed once, and its ``cfg_ack`` still rises within the
-10-cycle bound. The streams stay idle after
-a core reset until ``DRAIN`` is cleared.
+10-cycle bound. For a request pending at a reset, the bound counts from
+the first ``clk_cfg`` rising edge at which both resets are high. The
+streams stay idle after a core reset until ``DRAIN`` is cleared.
 
 Test mode
 ---------
