@@ -25,7 +25,11 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 # platform assigns LIB_FILES after this file is read, so this is an override.
 override export LIB_FILES = $(SC_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 
-# synthesis, with the sky130 block's choices
+# synthesis
+# Two settings differ from the sky130 block. The kit has no full- or
+# half-adder cells, so there is no adder map. Yosys's own ABC pass is
+# skipped, which here gave 92,750 cells against 93,992 and 0.8% less area
+# at the same slow-corner slack, where on sky130 it saved area.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
